@@ -1,0 +1,63 @@
+==================================
+Daruma-ARE Integration Notes
+==================================
+
+1. Placement on the Die
+=======================
+
+Eight engines sit on the die, one for each tile column. Each is a strip of
+about 6:1 between two tile rows, which face its long north and south edges.
+The engine is delivered as one hardened block (``are_top``) with its GDS, LEF
+abstract, Liberty timing models for the slow and fast corners, netlist, SPEF
+and SDC.
+
+2. Clock Entry
+==============
+
+``core_clk`` enters at the middle of the south edge. The die's clock tree must
+deliver it there so that the tiles' link registers and the engine's port
+registers see the same mean arrival, because every stream and multicast
+budget counts from the mean clock arrival at the engine's registers. The
+engine's own tree runs a trunk along the strip and balances the partitions'
+registers against the top's. ``reg_clk`` enters on the west edge and is
+asynchronous to ``core_clk``.
+
+3. Resets
+=========
+
+``core_rst_n`` must also reset the link logic of the sixteen tiles and of the
+four multicast receivers. A tile starts with no credits after this reset and
+waits for the 128 credits that each lane returns once it has left reset. Tags
+restart at 0 on both sides. Releasing the tiles early is safe, because they
+cannot send without credits. ``reg_rst_n`` resets the register port alone.
+Each reset must be held low for at least three ``reg_clk`` periods.
+
+4. Power Feed
+=============
+
+The engine is fed from the die's bumps. The top's analysis models each bump
+as one source point on its M7 straps, with each rail's bumps on a 50 um grid.
+The 3% static drop is shared as 1.0% inside a partition and 2.0% in the top,
+with 3 mW for each SRAM.
+
+5. Pin Plan
+===========
+
+Each long edge carries 788 pins, in one 65 um tile slot for each stream. The
+table gives the sides.
+
+=======================  =============================================  =========
+Interface                Edge                                           Pins
+=======================  =============================================  =========
+stream00 to stream07     north, west to east in tile order              66 each
+stream08 to stream15     south, west to east in tile order              66 each
+mcast0, mcast1           north, centred on the borders of tile slots    130 each
+                         1 and 2, and 5 and 6
+mcast2, mcast3           south, at the same positions                   130 each
+reg_*                    west                                           79
+scan_*                   west                                           49
+core_clk, core_rst_n     middle of the south edge                       2
+=======================  =============================================  =========
+
+The next stepping moves ``mcast0`` and ``mcast1`` to the east edge, toward a
+die-to-die column. That revision is delivered as ``are_top_eco``.

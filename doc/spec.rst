@@ -1,0 +1,475 @@
+==============================================
+Daruma-ARE Sparse All-Reduce Merge Engine
+==============================================
+
+1. Overview
+===========
+
+Daruma-ARE merges the sparse gradients of sixteen tiles into one sorted and
+reduced stream, and multicasts that stream back to the tile array. Each tile
+sends pairs of a 32-bit index and a BF16 value on a credit-based 64-bit flit
+link. Indices ascend within a round. Pairs with equal indices are added in
+FP32, the sums are rounded to BF16, and the result leaves on four credit-based
+128-bit multicast ports, two pairs to a flit. The engine sustains one merged
+pair per core cycle (1.07 G pairs/s).
+
+The engine is built in ASAP7 for a core clock of 1.0667 GHz (937.5 ps). Eight
+copies sit on the die, one for each tile column, each in a strip between two
+tile rows. One copy holds about 115,000 placed cells and 18 SRAMs in three
+hardened levels.
+
+The following table lists the levels. Their names are used unchanged for
+modules, instances, design files and sign-off configurations.
+
+=============  ====================  ==================  ======  =============
+Level          Module                Instances           SRAMs   Signal layers
+=============  ====================  ==================  ======  =============
+Merge lane     ``are_lane``          ``u_lane0`` to 3    4       M2 to M5
+Combine        ``are_combine``       ``u_combine``       2       M2 to M5
+Top            ``are_top``           (die level)         none    M2 to M7
+=============  ====================  ==================  ======  =============
+
+The four lanes are one hardened block. ``u_lane0`` and ``u_lane1`` are
+placed in R0, ``u_lane2`` and ``u_lane3`` mirrored about the y axis (MY), so
+that every lane output faces the combine. A lane has no parameter override and
+no identity of its own. Every partition port is registered inside the
+partition, so no combinational path crosses a partition edge, and no ready
+signal crosses one either: every link between levels is credit based.
+
+2. Data Flow
+============
+
+2.1 Stream flits
+----------------
+
+A stream flit is 64 bits wide.
+
+=========  ===========  ====================================================
+Bits       Field        Meaning
+=========  ===========  ====================================================
+[63:32]    index        Gradient index, strictly ascending within a round
+[31:16]    value        BF16 value
+[15:0]     tag          Sequence tag, +1 for each flit of the stream
+=========  ===========  ====================================================
+
+Index 0xFFFFFFFF is reserved as the end-of-round marker, and its value field
+is ignored. Each stream closes each of its rounds with one end marker.
+
+2.2 Stream to lane mapping
+--------------------------
+
+Streams 00 to 07 enter on the north edge and streams 08 to 15 on the south
+edge, each in the order of the tiles opposite, west to east. Lane *k* serves
+the streams of tiles 2\ *k* and 2\ *k*\ +1 on both edges. The table gives the
+lane inputs.
+
+======  ===============  ===============  ===============  ===============
+Lane    N0 (input 0)     N1 (input 1)     S0 (input 2)     S1 (input 3)
+======  ===============  ===============  ===============  ===============
+0       stream 00        stream 01        stream 08        stream 09
+1       stream 02        stream 03        stream 10        stream 11
+2       stream 04        stream 05        stream 12        stream 13
+3       stream 06        stream 07        stream 14        stream 15
+======  ===============  ===============  ===============  ===============
+
+2.3 Merge tree
+--------------
+
+The lane tree merges (N0, N1) and (S0, S1) at level 1 and the two results at
+level 2. The combine merges (lane 0, lane 1) and (lane 2, lane 3) at level 1
+and the two results at its root. The addition order is therefore fixed. For a
+given index the result is
+
+    ((N0(0) + N1(0)) + (S0(0) + S1(0))) + ((N0(1) + N1(1)) + (S0(1) + S1(1)))
+    + the same for lanes 2 and 3, grouped as
+    (lane0 + lane1) + (lane2 + lane3)
+
+where a term that is absent for that index is left out, not added as zero. A
+value that meets no other value at a node passes that node unchanged, so a
+lone -0 stays -0.
+
+2.4 Floating-point rules
+------------------------
+
+Every addition is an IEEE 754 binary32 addition with these changes.
+
+* Subnormal inputs are taken as zero of the same sign.
+* A result whose magnitude is below 2^-126 after rounding is returned as zero
+  with the sign of the exact result.
+* Any NaN input, and the sum of two infinities of opposite sign, gives the
+  canonical quiet NaN 0x7FC00000.
+* Rounding is to nearest, ties to even. An overflow gives an infinity.
+* An exact zero sum of two non-zero values of opposite sign is +0. The sum of
+  two zeros is -0 only when both are -0.
+
+The same rules hold at the ingress, where a BF16 subnormal is flushed to zero
+of its sign and a BF16 NaN becomes 0x7FC0, and in the final rounding to BF16
+(round to nearest even, overflow to infinity, NaN to 0x7FC0). A BF16 value
+enters the tree as the FP32 value with the same upper 16 bits. A value is
+therefore treated alike whether or not it meets another.
+
+2.5 Multicast flits
+-------------------
+
+A multicast flit is 128 bits wide. The combine forms bits [127:16]; the top
+adds each port's own tag.
+
+=========  =============  ==================================================
+Bits       Field          Meaning
+=========  =============  ==================================================
+[127:96]   pair1 index    Second pair, index
+[95:80]    pair1 value    Second pair, BF16 value
+[79:48]    pair0 index    First pair, index (pair0 index < pair1 index)
+[47:32]    pair0 value    First pair, BF16 value
+[31]       end            Last flit of the round
+[30:28]    reserved       0
+[27:20]    round          Round number, modulo 256
+[19:18]    reserved       0
+[17:16]    count          Number of valid pairs: 2, or 0 to 2 in the end flit
+[15:0]     tag            Port's sequence tag, +1 for each flit on the port
+=========  =============  ==================================================
+
+Unused pair fields are zero. The end flit carries the round's last pair when
+the round has an odd number of pairs, and no pair otherwise. A round in which
+every present stream sends only its end marker gives one end flit with a
+count of 0.
+
+3. Merge Lane (``are_lane``)
+============================
+
+3.1 Ports
+---------
+
+The lane's ports are listed below. Every input is captured by a register
+inside the lane and every output is driven by one.
+
+===================  =====  =====  =============================================
+Port                 Dir    Width  Description
+===================  =====  =====  =============================================
+core_clk             in     1      Core clock
+core_rst_n           in     1      Synchronous reset, active low
+scan_en              in     1      Scan shift enable
+scan_in              in     4      Scan chain inputs
+scan_out             out    4      Scan chain outputs
+in_valid             in     4      Flit valid, one bit per input
+in_flit              in     256    Flits, input *s* at [64s+63:64s]
+in_credit            out    4      One credit returned per pulse
+round_start          in     1      One-cycle pulse at each round start
+round_enable         in     4      Inputs present in the round, held
+out_valid            out    1      Pair valid to the combine
+out_index            out    32     Pair index (0xFFFFFFFF: end marker)
+out_value            out    32     Pair value, FP32
+out_credit           in     1      One credit for the combine's queue
+event_accept         out    4      Flit written into the reorder buffer
+event_window         out    4      Flit dropped, tag outside the window
+event_full           out    4      Flit dropped, slot already full
+event_order          out    4      Flit dropped, index not ascending
+===================  =====  =====  =============================================
+
+3.2 Ingress
+-----------
+
+Each input has its own ingress, reorder buffer, reader and head FIFO. The
+ingress checks the tag of each arriving flit against the window of 128 tags
+that starts at the reader's expected tag *e*. A flit is accepted when
+(tag - *e*) mod 2^16 < 128 and the valid bit of slot tag[6:0] is clear. It is
+then written into the reorder buffer at address tag[6:0], with the BF16 value
+flushed and made canonical (section 2.4), and the slot's valid bit is set. The
+slot's end bit is set as well when the index is 0xFFFFFFFF.
+
+A flit outside the window is dropped with ``event_window``, and a flit whose
+slot is already valid is dropped with ``event_full``. Either drop owes the
+tile one credit. Owed credits are counted and returned in cycles in which the
+reader returns none, so that a read's credit never waits.
+
+3.3 Reorder buffer and reader
+-----------------------------
+
+The reorder buffer of each input is one 128 x 64 two-port SRAM
+(``are_sram_2p_128x64``). Its address is the tag modulo 128. A slot is never
+written and read in the same cycle, because a write needs a clear valid bit
+and a read a set one.
+
+The reader issues a read of slot *e*\ [6:0] in a cycle in which all of the
+following hold.
+
+* The slot's valid bit is set.
+* The input is present in the current round (``round_enable``).
+* The reader has not stopped at this round's end marker.
+* The head FIFO has room: entries held plus reads in flight, less a pop in the
+  same cycle, is below ``HEAD_DEPTH``.
+
+The read clears the valid and end bits, increments *e* and returns one credit
+on the same clock edge (the SRAM read edge). When the slot's end bit is set,
+the reader stops in that same cycle and issues nothing more until the next
+``round_start``. A reader therefore never reads a flit of the next round
+before the barrier. The read data enters the head FIFO two cycles after the
+read issues.
+
+3.4 Ascending check
+-------------------
+
+On its way into the head FIFO, a flit whose index is not strictly greater than
+the last index passed by that input in the current round is dropped with
+``event_order``. Its credit has already been returned by the read, so it
+returns no second one. The end marker always passes and clears the last index
+for the next round. Every flit thus returns exactly one credit.
+
+3.5 Head FIFO
+-------------
+
+``HEAD_DEPTH`` is the lane's parameter, 4 in this design (the accepted range
+is 3 to 8). It counts every entry between the SRAM and the tree, including the
+node's head and next registers. Because the reader counts reads in flight and
+the same cycle's pop, a depth of 3 already sustains one pop per cycle on one
+input over the two-cycle read loop. An entry holds the index (32 bits) and the
+BF16 value (16 bits).
+
+3.6 Tree node
+-------------
+
+A tree node (``are_tree_node``) merges two inputs. Each input keeps its head
+and the following entry in registers, and the node's decision reads only
+these registers. In each cycle the node compares the two head indices
+(unsigned), selects the smaller head, or both when they are equal, pops what
+it selected, and issues the pair into a fixed 3-stage FP32 add pipeline
+(``are_fp32_add``). When one head is selected its value passes unchanged. The
+whole compare-select-advance decision takes one cycle, so a node issues one
+pair per cycle.
+
+A node issues only while it holds a credit for the input queue of the next
+level. That queue is as deep as the credit loop around it, so a node can
+issue in every cycle. The table gives the queues.
+
+=======================  =====  =============================================
+Queue                    Depth  Credit loop
+=======================  =====  =============================================
+Lane level 2 inputs      8      issue, 3 add stages, queue, pop, credit
+Combine lane inputs      12     as above, plus two partition port registers
+                                each way
+Combine level 2 inputs   8      as for the lane level 2
+=======================  =====  =============================================
+
+An input that is absent for the round acts as a head that permanently shows
+the end marker and is never popped. An input is absent when its stream is
+disabled in the round's enable set, or when it is fed by a node whose inputs
+are all absent. When both heads show the end marker, the node emits one end
+marker and pops the inputs that are present. A node whose inputs are both
+absent is absent itself and emits nothing.
+
+3.7 Output
+----------
+
+The level-2 node's add pipeline drives ``out_valid``, ``out_index`` and
+``out_value`` from registers. The node holds 12 credits for the combine's
+queue after reset and gains one for each ``out_credit`` pulse.
+
+3.8 Credit initialization
+-------------------------
+
+After reset each input owes the tile 128 credits, which it returns one per
+cycle through the same owed-credit counter as a dropped flit. A tile starts
+with no credits, so no flit can reach a lane still in reset.
+
+4. Combine (``are_combine``)
+============================
+
+4.1 Ports
+---------
+
+The combine's ports are listed below. Every input and output is registered
+inside the combine.
+
+===================  =====  =====  =============================================
+Port                 Dir    Width  Description
+===================  =====  =====  =============================================
+core_clk             in     1      Core clock
+core_rst_n           in     1      Synchronous reset, active low
+scan_en              in     1      Scan shift enable
+scan_in              in     4      Scan chain inputs
+scan_out             out    4      Scan chain outputs
+lane_valid           in     4      Pair valid from each lane
+lane_index           in     128    Lane *k* at [32k+31:32k]
+lane_value           in     128    Lane *k* at [32k+31:32k], FP32
+lane_credit          out    4      One credit to lane *k* per pulse
+round_start          in     1      One-cycle pulse at each round start
+round_enable         in     4      Lanes present in the round, held
+round_done           out    1      Pulse when the root emits the end marker
+port_enable          in     4      MCAST_ENABLE register bits
+flit_valid           out    4      Flit written to the port's FIFO in the top
+flit_body            out    112    Multicast flit bits [127:16]
+flit_credit          in     4      One credit for port *p*'s FIFO per pulse
+===================  =====  =====  =============================================
+
+4.2 Merge and rounding
+----------------------
+
+Each lane input has a queue of 12 entries and returns one credit per pop. The
+tree is the lane's, with lanes (0, 1) and (2, 3) at level 1. A lane is absent
+when ``round_enable`` shows it absent. The root's sums are rounded to BF16
+(section 2.4).
+
+4.3 Pair packing and staging
+----------------------------
+
+Pairs are packed two to a flit in arrival order. When the root emits the end
+marker, the packer writes the end flit (section 2.5) and pulses
+``round_done``. The round number counts ``round_start`` pulses since reset,
+modulo 256, and the first round after reset is round 0.
+
+The staging buffer holds 128 flits in two 128 x 64 SRAMs side by side. The
+root issues only while the buffer has room for every pair already issued
+behind it. One staging read serves all served ports at once, and it issues
+only when every served port holds a credit for its FIFO in the top. The
+combine holds 4 credits for each port after reset.
+
+4.4 Port enables
+----------------
+
+The set of served ports is loaded from ``port_enable`` at the staging read of
+the first flit of each round. At every other read, a port whose enable is
+clear leaves the set at once. A port that is enabled in mid-round is therefore
+served from the first flit of the next round, and never receives the tail of
+a round without its start. A port disabled in mid-round misses the rest of
+that round, including its end flit; its receiver sees the round number change
+at the next flit it receives. When no port is served, staging reads still
+proceed and the flits are discarded.
+
+5. Top (``are_top``)
+====================
+
+5.1 Port pipelines
+------------------
+
+Each stream input passes one register in the top, placed near its pins, and
+one at the lane input. Each lane credit passes one register in the top before
+it leaves on ``streamNN_credit``. A reorder-buffer read therefore returns its
+credit one cycle after the SRAM read edge, within the bound of 6 cycles that
+the tiles' credit pools assume.
+
+Each multicast port has a FIFO of 4 flits in the top, placed beside the
+combine, and an output register. The FIFO returns one ``flit_credit`` to the
+combine per pop. The port's tag counter gives each flit its tag as it leaves.
+
+5.2 Multicast flow control
+--------------------------
+
+Each port counts its flits outstanding at the receiver. The count rises for
+each flit sent and falls for each ``mcastN_credit`` pulse, and a flit is sent
+only while the count is below the port's MCAST_LIMIT. The limit can be written
+at any time. A credit that arrives with a count of zero is ignored. The count
+is cleared by the core reset, which also resets the receivers' link logic.
+
+5.3 Stream table and rounds
+---------------------------
+
+The stream table holds for each stream a count of accepted flits and three
+sticky error flags (tag outside the window, slot already full, index not
+ascending). All sixteen stream enables are in one register (STREAM_ENABLE),
+so they change together in one write.
+
+Rounds are separated by a barrier. A round starts when no round is active and
+STREAM_ENABLE is not zero. At that moment the top takes one snapshot of
+STREAM_ENABLE, holds it for the whole round, and sends it with a one-cycle
+``round_start`` pulse to every lane and to the combine, through the same
+number of registers. The lanes get their own four bits, and the combine gets
+one bit for each lane, set when any of that lane's streams is enabled. Every
+level therefore uses the same enable set for the round. The round ends when
+the combine pulses ``round_done``, and the next round may start in the
+following cycle. The tree is empty at the barrier, because every reader has
+stopped after its end marker and every node has passed on its end marker.
+
+With STREAM_ENABLE at zero the engine is idle, and the first non-zero write
+starts a round at once with the complete set. A write to STREAM_ENABLE in
+mid-round takes effect at the next round start.
+
+5.4 Register port
+-----------------
+
+The register port runs on ``reg_clk`` with a four-phase level handshake. The
+master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
+held. The engine raises ``reg_ack`` with ``reg_rdata`` valid, the master
+lowers ``reg_req``, and the engine lowers ``reg_ack``.
+
+The register side captures the request, passes a request level to the core
+through a two-stage synchronizer, and waits for the core's acknowledge level
+through another. The core performs the access in one cycle, holds its read
+data, and raises its acknowledge. When the synchronized acknowledge arrives,
+the register side captures the read data, raises ``reg_ack`` and withdraws
+the request level at once. It then holds ``reg_ack`` and ``reg_rdata`` until
+``reg_req`` falls, whatever the core does meanwhile, and takes a new request
+only after the core's acknowledge has fallen again. ``reg_ack`` thus rises
+exactly once for each request, and only for an acknowledge that rose after the
+request was passed on.
+
+5.5 Resets
+----------
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous inputs, each synchronized in
+its own domain by a two-stage synchronizer that asserts at once and releases
+on the clock. The synchronized core reset reaches every partition through one
+register in the top and one at the partition input. All other registers reset
+synchronously. The core reset also clears, asynchronously, the register side's
+acknowledge synchronizer, and holds it clear until its release has passed a
+two-stage synchronizer in the ``reg_clk`` domain.
+
+The effect of each reset alone is given in the table.
+
+===============  ==========================================================
+Reset            Effect
+===============  ==========================================================
+core_rst_n       Clears the whole core domain: reorder buffers' valid bits,
+                 readers, tree, staging buffer, port pipelines, stream table,
+                 registers and outstanding counts. The tiles' and receivers'
+                 link logic is reset by the same input. A register request
+                 not yet acknowledged is performed once the core has left
+                 reset and acknowledged once, with the outcome of that later
+                 access. An acknowledged request is not performed again.
+reg_rst_n        Returns the register side to idle with ``reg_ack`` low. The
+                 core sees the request fall and returns to idle. A request cut
+                 by this reset may or may not have been performed.
+===============  ==========================================================
+
+Each reset must be held low for at least three ``reg_clk`` periods (15 ns).
+For ``core_rst_n`` this lets the register side see the reset and covers the
+two synchronizer stages and two distribution registers of the core domain
+(16 core cycles against 4). For ``reg_rst_n`` it covers the register side's
+synchronizer and one clock edge of its state. No port accepts a transfer while
+the logic behind it is in reset: no credit is returned, no flit is taken or
+sent and no request is acknowledged.
+
+6. Test
+=======
+
+Every flip-flop is a scan flip-flop (SDFH) except the synchronizer stages.
+Each partition has four scan chains and the top four of its own, so the top
+has ``scan_in[23:0]`` and ``scan_out[23:0]``. The table assigns the chains.
+
+================  ==================
+Chains            Level
+================  ==================
+[3:0]             are_top
+[7:4]             u_lane0
+[11:8]            u_lane1
+[15:12]           u_lane2
+[19:16]           u_lane3
+[23:20]           u_combine
+================  ==================
+
+No chain crosses between ``core_clk`` and ``reg_clk``. Chains are stitched by
+location after global placement. A scan flip-flop's output is inverted (QN),
+which the scan shift simulation allows for. Clock gates (``are_clock_gate``)
+gate every register group of 16 bits or more that loads on an enable, with
+their test enable on ``scan_en``. SRAMs, clock gates and synchronizers each
+stand behind a wrapper (``are_sram_2p_128x64``, ``are_clock_gate``,
+``are_sync``).
+
+The modes are ``func`` (``scan_en`` at 0) and ``shift`` (``scan_en`` at 1),
+held by case analysis.
+
+=============  ===========  ===========  =============================
+Clock          func         shift        Relation
+=============  ===========  ===========  =============================
+core_clk       0.9375 ns    10 ns        Main clock
+reg_clk        5.0 ns       10 ns        Asynchronous to core_clk
+=============  ===========  ===========  =============================
