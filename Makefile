@@ -22,5 +22,12 @@ ci-function:
 	  signoff run signoff/$$level.toml --only $(CI_CHECKS) || exit 1; \
 	done
 
+# The lane is judged on the database that CI placed, the others on their
+# synthesized netlists.
+ci-early: ci-place synth-are_combine synth-are_top
+	signoff run signoff/are_lane.toml --early build/are_lane/5_place.odb
+	signoff run signoff/are_combine.toml --early build/are_combine/1_synth.v
+	signoff run signoff/are_top.toml --early build/are_top/1_synth.v
+
 ci: ci-function ci-place ci-early ci-floorplan
 	@echo "ci: 4 passed, 0 failed"

@@ -29,7 +29,13 @@ asynchronous to ``core_clk``.
 four multicast receivers. A tile starts with no credits after this reset and
 waits for the 128 credits that each lane returns once it has left reset. Tags
 restart at 0 on both sides. Releasing the tiles early is safe, because they
-cannot send without credits. ``reg_rst_n`` resets the register port alone.
+cannot send without credits. Releasing them late is not: a tile must leave
+reset before the first of its lane's initial credits reaches it, and every
+link stage between a tile and its lane must be reset by ``core_rst_n``, so that
+no flit or credit from before the reset survives it. The network between a
+tile and its lane may reorder flits, but must deliver each flit before the
+lane's expected tag has moved 2^16 - 128 tags past it, and a tile may resend
+a flit only as an exact copy. ``reg_rst_n`` resets the register port alone.
 Each reset must be held low for at least three ``reg_clk`` periods.
 
 4. Power Feed

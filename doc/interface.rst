@@ -97,8 +97,9 @@ A transfer is a four-phase handshake on levels.
 4. The engine lowers ``reg_ack``. The master may raise ``reg_req`` again in
    the cycle after it sees ``reg_ack`` low.
 
-``reg_rdata`` is zero when no read is acknowledged. A transfer takes about
-seven ``reg_clk`` cycles from request to acknowledge.
+``reg_rdata`` is zero when no read is acknowledged. A transfer takes about four
+``reg_clk`` cycles from request to acknowledge, and eight from one request to
+the next.
 
 4.2 Register map
 ----------------
@@ -155,7 +156,13 @@ MCAST_ENABLE bit set during a round            The port is served from the
                                                first flit of the next round
 MCAST_ENABLE bit cleared during a round        The port misses every later
                                                flit from the next staging read
-Flit sent and credit received in one cycle     The count is unchanged
+Flit sent and credit received in one cycle     The count is unchanged, except
+                                               at a count of 0, where the
+                                               credit is ignored and the count
+                                               becomes 1
+Stream flit resent as an exact copy            The copy that arrives first is
+                                               stored, the other is dropped
+                                               with FULL or WINDOW
 =============================================  ===============================
 
 4.4 Resets during transfers

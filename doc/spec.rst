@@ -235,20 +235,26 @@ these registers. In each cycle the node compares the two head indices
 it selected, and issues the pair into a fixed 3-stage FP32 add pipeline
 (``are_fp32_add``). When one head is selected its value passes unchanged. The
 whole compare-select-advance decision takes one cycle, so a node issues one
-pair per cycle.
+pair per cycle. An end marker leaves a node with the value +0.
 
 A node issues only while it holds a credit for the input queue of the next
 level. That queue is as deep as the credit loop around it, so a node can
 issue in every cycle. The table gives the queues.
 
-=======================  =====  =============================================
-Queue                    Depth  Credit loop
-=======================  =====  =============================================
-Lane level 2 inputs      8      issue, 3 add stages, queue, pop, credit
-Combine lane inputs      12     as above, plus two partition port registers
-                                each way
-Combine level 2 inputs   8      as for the lane level 2
-=======================  =====  =============================================
+=======================  =====  ==========  ==================================
+Queue                    Depth  Loop        Loop stages
+=======================  =====  ==========  ==================================
+Lane level 2 inputs      6      5 cycles    issue, 3 add stages, queue, pop
+                                            and credit
+Combine lane inputs      9      8 cycles    as above, plus the lane output,
+                                            combine input, combine credit and
+                                            lane credit registers
+Combine level 2 inputs   6      5 cycles    as for the lane level 2
+=======================  =====  ==========  ==================================
+
+The loops were measured in simulation of a lane with the combine. Each queue
+has one entry more than its loop, which covers one register that the top may
+add between the partitions for timing.
 
 An input that is absent for the round acts as a head that permanently shows
 the end marker and is never popped. An input is absent when its stream is
@@ -261,7 +267,7 @@ absent is absent itself and emits nothing.
 ----------
 
 The level-2 node's add pipeline drives ``out_valid``, ``out_index`` and
-``out_value`` from registers. The node holds 12 credits for the combine's
+``out_value`` from registers. The node holds 9 credits for the combine's
 queue after reset and gains one for each ``out_credit`` pulse.
 
 3.8 Credit initialization
@@ -304,7 +310,7 @@ flit_credit          in     4      One credit for port *p*'s FIFO per pulse
 4.2 Merge and rounding
 ----------------------
 
-Each lane input has a queue of 12 entries and returns one credit per pop. The
+Each lane input has a queue of 9 entries and returns one credit per pop. The
 tree is the lane's, with lanes (0, 1) and (2, 3) at level 1. A lane is absent
 when ``round_enable`` shows it absent. The root's sums are rounded to BF16
 (section 2.4).
@@ -408,7 +414,9 @@ request was passed on.
 ``core_rst_n`` and ``reg_rst_n`` are asynchronous inputs, each synchronized in
 its own domain by a two-stage synchronizer that asserts at once and releases
 on the clock. The synchronized core reset reaches every partition through one
-register in the top and one at the partition input. All other registers reset
+register in the top and one at the partition input. The top's own core logic takes
+its reset from the same top register, so it leaves reset one cycle before
+the partitions. All other registers reset
 synchronously. The core reset also clears, asynchronously, the register side's
 acknowledge synchronizer, and holds it clear until its release has passed a
 two-stage synchronizer in the ``reg_clk`` domain.
@@ -473,3 +481,156 @@ Clock          func         shift        Relation
 core_clk       0.9375 ns    10 ns        Main clock
 reg_clk        5.0 ns       10 ns        Asynchronous to core_clk
 =============  ===========  ===========  =============================
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The die is planned at about 530 x 88 um (6.0:1). Its outline is fixed at RTL
+freeze from the synthesized area. The partitions stand in one row at
+mid-height, about 2 um apart, from west to east ``u_lane0``, ``u_lane1``,
+``u_combine``, ``u_lane2``, ``u_lane3``. The table gives the planned regions.
+
+==========================  ==============  ==================================
+Region                      Size (um)       Contents
+==========================  ==============  ==================================
+West region                 20 x 88         Register port, reset
+                                            synchronizers, stream table
+Lane (each of four)         100 x 75        Partition, 52% utilization
+Combine                     85 x 75         Partition, 54% utilization
+North and south channels    about 6.5 high  Top's stream and multicast port
+                                            registers
+East reserve                10 x 88         Kept free for the ECO
+==========================  ==============  ==================================
+
+The widths add up to 20 + 4 x 100 + 85 + 4 x 2 + 10 = 523 um. Utilization is
+the standard-cell area (taps included, fill and decap excluded) over the core
+area less macros and their halos, measured on the final layout. A channel
+without cells is at most 12 um wide at every level.
+
+Lane *k* takes the streams of tiles 2\ *k* and 2\ *k*\ +1 on both edges, so
+no stream runs more than about one lane width lengthwise. The top's stream
+input registers sit within about 40 um of the lane pins they feed. Its
+multicast FIFOs and output registers sit beside the combine, so that a
+multicast pin can move anywhere within about 400 um of them without moving a
+register.
+
+7.2 Partitions
+--------------
+
+Partition pins lie on the north and south edges only, on M5, which leaves the
+west and east edges to the SRAM columns. SRAMs are never rotated, because
+their pins are on M4 along one long edge, and are placed in R0 or mirrored
+about the y axis.
+
+In a lane the SRAMs stand in two columns against the west and east edges,
+each column one SRAM flush with the north core edge and one flush with the
+south, with their pin edges facing inward. The 67.2 um of the two SRAMs leave
+about 7.8 um of the 75 um height between them. The north streams' ingress and
+level-1 node sit in the north half and the south streams' in the south half,
+and the level-2 node sits in the middle. The output registers and pins are
+placed at the north-east corner, beside the combine-facing SRAM column of a
+lane in R0, which becomes the north-west corner of a mirrored lane.
+
+The combine keeps its two SRAMs in one central column. Its lane inputs lie on
+its north edge, lanes 0 and 1 on the west half and lanes 2 and 3 on the east
+half, with its multicast flit outputs and credits beside them. The area of
+hold buffers on SRAM inputs (about 200 cells for each SRAM) is part of the
+partition estimates.
+
+Top nets cross the partitions on M6 and M7, which no partition uses.
+
+8. Clock and Power
+==================
+
+``core_clk`` enters at the middle of the south edge. The top's tree runs a
+trunk along the strip on M6 and M7 at double width and spacing, with taps for
+each partition's clock pin and for the top's own register groups. It balances
+the partitions' registers, by their insertion delay, against the top's. The
+plan is under 350 ps of insertion at SS and port-register arrivals within
+30 ps of the mean. SRAM clock pins are clocked about 50 ps ahead of the
+registers around them at SS, which adds that margin to the read path and
+covers most of the SRAM's 50 ps input hold. At FF the lead shrinks to about
+half, so SRAM inputs get hold buffers. ``reg_clk`` has a small tree of its own
+in the west region.
+
+Each partition has M1 and M2 follow-pin rails and M5 straps, with its supply
+pins on M5, and a macro grid that joins the SRAMs' M4 supply pins to M5. The
+top adds M6 and M7 straps over the whole strip and joins the partitions' M5
+pins from M6. The 3% static drop is shared as 1.0% inside a partition and
+2.0% in the top, because the drops of the levels add. The top's analysis loads
+each partition's supply pins with that partition's power at SS, including
+3 mW for each SRAM.
+
+9. Timing Budgets
+=================
+
+9.1 Register to register
+------------------------
+
+At SS a register-to-register path has about 780 ps for logic and wire, after
+the 28 ps setup uncertainty, the register's clock-to-output and setup times
+and 5% OCV on cells and nets. The SRAM's typical-only view carries 10% OCV.
+An SRAM read takes about 220 ps from its clock pin, and its inputs need 50 ps
+of setup and hold.
+
+9.2 Top ports
+-------------
+
+Port delays count from the mean clock arrival at the level's registers,
+because the die's tree delivers the tiles' registers at that same arrival.
+Clock insertion therefore cancels, and what remains is the skew of a port
+register from the mean (at most 30 ps) and OCV on the part of the clock path
+that the port register does not share with the mean. The table derives the
+time left for a pin-to-register or register-to-pin path.
+
+===========================  ==========  ==========
+Item (ps)                    Base        ECO
+===========================  ==========  ==========
+Period                       937.5       937.5
+Outside budget               -375        -470
+Setup uncertainty            -28         -28
+Port register skew           -30         -30
+OCV, setup and clock-to-out  -60         -60
+Left for the path            about 445   about 350
+===========================  ==========  ==========
+
+The base layout keeps every port path under 250 ps at SS, so that the ECO
+budgets hold without change on every port that does not move, and the moved
+multicast paths, of up to about 400 um, are held to 300 ps. The register port
+has 2.25 ns each way (45% of 5 ns).
+
+9.3 Partition ports
+-------------------
+
+Every partition port is registered inside the partition, so a partition port
+path is pin to register or register to pin. The specification gives each
+partition 30% of the period (281 ps) for such a path and the outside 70%
+(656 ps), which the partitions' constraints set as their input and output
+delays. A lane-to-combine path then holds the lane's part, at most 281 ps, the
+top's wire of up to about 220 um on M6 and M7, and the combine's part.
+
+9.4 Credit loops
+----------------
+
+The stream credit loop is the tightest, because the tiles' credit pools assume
+it. The table gives its stages.
+
+===========================================  ==========  ==========
+From, to                                     Plan        Limit
+===========================================  ==========  ==========
+Reorder-buffer read (SRAM read edge), lane   same edge
+credit register
+Lane credit register, top credit register    1 cycle
+Total, read to credit leaving the top        1 cycle     6 cycles
+===========================================  ==========  ==========
+
+10. Size
+========
+
+The planned cell counts are 21,000 for a lane, 18,000 for the combine and
+13,000 for the top's own logic, 52,000 unique and about 115,000 placed. The
+limits allow twice the plan, and the synthesized netlist may hold 1.5 times
+it.

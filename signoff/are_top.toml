@@ -1,6 +1,46 @@
 include = ["signoff/are_top.limits.toml", "signoff/are_top_base.limits.toml"]
 design  = "designs/are_top.json"
 
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/are_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/are_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and hardened partitions
+# ----------------------------------------------------------------------------
+
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "are_lane"
+lef  = "build/are_lane/abstract/are_lane.lef"
+lib  = { slow = "build/are_lane/abstract/are_lane_SS.lib", typical = "build/are_lane/abstract/are_lane_TT.lib", fast = "build/are_lane/abstract/are_lane_FF.lib" }
+
+[[macro]]
+name = "are_combine"
+lef  = "build/are_combine/abstract/are_combine.lef"
+lib  = { slow = "build/are_combine/abstract/are_combine_SS.lib", typical = "build/are_combine/abstract/are_combine_TT.lib", fast = "build/are_combine/abstract/are_combine_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"
+
+[files]
+synth = "build/are_top/1_synth.v"
+odb   = "build/are_top/5_place.odb"

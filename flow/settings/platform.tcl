@@ -13,7 +13,6 @@ set cell_lefs [list \
   $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
   $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 set site_name asap7sc7p5t
-set row_height 0.270
 
 # SRAM macro
 set sram_master fakeregfile_128x64
@@ -22,7 +21,6 @@ set sram_lib    $lib_dir/fakeregfile_128x64.lib
 
 # Threshold flavours, main one first
 set vt_flavours {LVT RVT SLVT}
-set vt_suffix   [dict create LVT L RVT R SLVT SL]
 
 # Liberty by corner: SS for setup, FF for hold, TT for power
 set corners {SS FF TT}
@@ -38,23 +36,17 @@ foreach corner $corners {
   }
 }
 set setup_corner SS
-set hold_corners {SS FF}
 
 # Special cells
 set tap_cell       TAPCELL_ASAP7_75t_L
+set tap_distance   25
 set tie_high       {TIEHIx1_ASAP7_75t_L H}
 set tie_low        {TIELOx1_ASAP7_75t_L L}
 set port_buffer    BUFx4_ASAP7_75t_L
-set filler_cells   {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 
-# DFFHQx4 has no scan twin, and the x1p/xp cells crowd the pins.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* DHL* DLL*}
+# Cells left unused
+# The x1p and xp cells crowd the pins. DFFHQx4 has no scan twin, so
+# synthesis maps every flop to DFFHQN and scan replacement follows it.
+set dont_use_cells       {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*}
+set synth_dont_use_cells [concat $dont_use_cells {SDF* ICG*}]
 
-# Scan twin of each plain flop
-set scan_twin [dict create \
-  DFFHQNx1 SDFHx1 \
-  DFFHQNx2 SDFHx2 \
-  DFFHQNx3 SDFHx3]
-
-# Layer stack
-set signal_layers_min M2

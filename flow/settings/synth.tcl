@@ -2,19 +2,13 @@
 # synth.tcl  Synthesis settings by level
 # ============================================================================
 
-# Levels and their blocks
-set levels {are_lane are_combine are_top}
+# Hardened blocks of each level
 set hardened_blocks(are_lane)    {}
 set hardened_blocks(are_combine) {}
 set hardened_blocks(are_top)     {are_lane are_combine}
 
 # Mapping target in ps, the core clock less setup uncertainty
 set synth_clock_ps 909
-
-# Cell counts planned at first synthesis
-set planned_cells(are_lane)    21000
-set planned_cells(are_combine) 18000
-set planned_cells(are_top)     13000
 
 # ABC sees these flavours; the flops come from the first one alone.
 set synth_vt_flavours {LVT RVT SLVT}

@@ -1,0 +1,159 @@
+# ============================================================================
+# floorplan_are_top.tcl  Top strip: partition row, tile-slot pins, regions
+# ============================================================================
+
+source [file dirname [file normalize [info script]]]/load.tcl
+source $flow_dir/settings/floorplan.tcl
+source $flow_dir/floorplan_procs.tcl
+
+read_db $out_dir/2_scan.odb
+set block [ord::get_db_block]
+
+# Outline
+make_outline $level
+lassign [die_box] die_left die_bottom die_right die_top
+
+# Partition row
+# West to east at mid-height; x steps keep every partition on the M5 track
+# grid in either orientation.
+set x $west_region_width
+foreach entry $partition_row {
+  lassign $entry name master orientation
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "no partition $name" }
+  if {[[$inst getMaster] getName] ne $master} { error "$name is not an $master" }
+  lassign $die_size($master) width height
+  set y [expr {round(($die_top - $height) / 2.0 / $outline_step_y) * $outline_step_y}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  puts [format "partition %-10s %-12s %s at %.3f %.3f" $name $master $orientation $x $y]
+  set x [expr {$x + $width + $partition_gap}]
+  set row_bottom $y
+  set row_top [expr {$y + $height}]
+}
+
+# Stream pins
+# Each stream's valid, flit and credit sit together, centred in its tile slot.
+set slot_origin [expr {($die_right - 8 * $tile_slot_width) / 2.0}]
+for {set stream 0} {$stream < 16} {incr stream} {
+  set prefix [format stream%02d $stream]
+  set ports [list ${prefix}_valid]
+  for {set bit 0} {$bit < 64} {incr bit} { lappend ports "${prefix}_flit\[$bit\]" }
+  lappend ports ${prefix}_credit
+  set slot [expr {$stream % 8}]
+  set edge [expr {$stream < 8 ? "north" : "south"}]
+  set centre [expr {$slot_origin + ($slot + 0.5) * $tile_slot_width}]
+  place_pin_run $ports $edge $centre $stream_pin_pitch $pin_layer_top_vertical
+}
+
+# Multicast pins
+for {set port 0} {$port < 4} {incr port} {
+  lassign $mcast_centre($port) edge offset
+  set ports [list mcast${port}_valid]
+  for {set bit 0} {$bit < 128} {incr bit} { lappend ports "mcast${port}_flit\[$bit\]" }
+  lappend ports mcast${port}_credit
+  place_pin_run $ports $edge [expr {$slot_origin + $offset}] $mcast_pin_pitch $pin_layer_top_vertical
+}
+
+# Clock and reset at the middle of the south edge
+place_pin_run {core_clk core_rst_n} south [expr {$die_right / 2.0}] 1.0 $pin_layer_top_vertical
+
+# Register port and scan on the west edge
+set register_ports {reg_clk reg_rst_n reg_req reg_write}
+foreach {bus width} {reg_addr 10 reg_wdata 32} {
+  for {set bit 0} {$bit < $width} {incr bit} { lappend register_ports "$bus\[$bit\]" }
+}
+lappend register_ports reg_ack
+for {set bit 0} {$bit < 32} {incr bit} { lappend register_ports "reg_rdata\[$bit\]" }
+lassign $register_pin_span low high
+place_pin_run $register_ports west [expr {($low + $high) / 2.0}] \
+  [expr {($high - $low) / ([llength $register_ports] - 1)}] $pin_layer_top_horizontal
+
+set scan_ports {scan_en}
+for {set bit 0} {$bit < 24} {incr bit} { lappend scan_ports "scan_in\[$bit\]" "scan_out\[$bit\]" }
+lassign $scan_pin_span low high
+place_pin_run $scan_ports west [expr {($low + $high) / 2.0}] \
+  [expr {($high - $low) / ([llength $scan_ports] - 1)}] $pin_layer_top_horizontal
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[llength [$bterm getBPins]] == 0} { lappend unplaced [$bterm getName] }
+}
+if {[llength $unplaced]} { error "ports without a place: $unplaced" }
+
+# Channels
+# Rows between the core edges and the partition halos
+lassign [core_box] core_left core_bottom core_right core_top
+set halo_y [lindex $macro_halo($level) 1]
+set channel(north) [list [expr {$row_top + $halo_y}] $core_top]
+set channel(south) [list $core_bottom [expr {$row_bottom - $halo_y}]]
+
+# Multicast fences
+# Each port's output, valid and credit registers, with their clock gates
+set combine_box [[$block findInst u_combine] getBBox]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set combine_left  [expr {[$combine_box xMin] / double($dbu)}]
+set combine_right [expr {[$combine_box xMax] / double($dbu)}]
+for {set port 0} {$port < 4} {incr port} {
+  lassign $mcast_fence($port) edge side
+  set members {}
+  foreach bterm [$block getBTerms] {
+    if {![string match "mcast${port}_*" [$bterm getName]]} continue
+    set direction [expr {[$bterm getIoType] eq "INPUT" ? "load" : "driver"}]
+    lappend members {*}[port_registers [$bterm getNet] $direction]
+  }
+  if {$side eq "west"} {
+    set span [list $combine_left [expr {$combine_left + $mcast_fence_width}]]
+  } else {
+    set span [list [expr {$combine_right - $mcast_fence_width}] $combine_right]
+  }
+  lassign $span x0 x1
+  lassign $channel($edge) y0 y1
+  make_fence mcast$port [list $x0 $y0 $x1 $y1] [lsort -unique $members]
+}
+
+# Stream fences
+# Each lane input's flit, valid and credit registers, over its lane pins
+foreach entry $partition_row {
+  lassign $entry name master
+  if {$master ne "are_lane"} continue
+  set inst [$block findInst $name]
+  set middle [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2.0}]
+  for {set input 0} {$input < 4} {incr input} {
+    set pins [list "in_valid\[$input\]" "in_credit\[$input\]"]
+    for {set bit [expr {64 * $input}]} {$bit < 64 * ($input + 1)} {incr bit} { lappend pins "in_flit\[$bit\]" }
+    set x0 Inf
+    set x1 -Inf
+    set members {}
+    foreach pin $pins {
+      set iterm [$inst findITerm $pin]
+      set box [$iterm getBBox]
+      set x0 [expr {min($x0, [$box xMin] / double($dbu))}]
+      set x1 [expr {max($x1, [$box xMax] / double($dbu))}]
+      set edge [expr {[$box yMin] > $middle ? "north" : "south"}]
+      set direction [expr {[$iterm isOutputSignal] ? "load" : "driver"}]
+      lappend members {*}[port_registers [$iterm getNet] $direction]
+    }
+    lassign $channel($edge) y0 y1
+    make_fence ${name}_in$input [list [expr {$x0 - $stream_fence_margin}] $y0 \
+      [expr {$x1 + $stream_fence_margin}] $y1] [lsort -unique $members]
+  }
+}
+
+# ECO reserve
+# The band's blockage is soft: a hard one makes the legalizer reject the
+# band's own taps and end caps (DPL-0004). The obstructions leave the supply
+# straps in place and keep signal routing out, in global routing too.
+set band_left [expr {$die_right - $eco_band_width}]
+create_blockage -soft -region [list $band_left $die_bottom $die_right $die_top]
+foreach layer $eco_band_layers {
+  create_obstruction -region [list $band_left $die_bottom $die_right $die_top] -layer $layer -except_pg
+}
+set middle [expr {($die_bottom + $die_top) / 2.0}]
+create_obstruction -region [list $combine_right [expr {$middle - $eco_corridor_height / 2.0}] \
+  $band_left [expr {$middle + $eco_corridor_height / 2.0}]] -layer $eco_corridor_layer -except_pg
+
+# Taps
+insert_taps $level
+
+write_db $out_dir/3_floorplan.odb

@@ -1,0 +1,46 @@
+// ============================================================================
+// are_reset_control.sv  Reset synchronizers and core reset distribution
+// ============================================================================
+
+module are_reset_control (
+  input  logic core_clk,
+  input  logic core_rst_n,
+  input  logic reg_clk,
+  input  logic reg_rst_n,
+  output logic core_reset_n,
+  output logic reg_reset_n,
+  output logic core_reset_reg_n
+);
+
+  logic core_reset_synced_n;
+
+  // Core domain
+  are_sync u_core_reset_sync (
+    .clk     (core_clk),
+    .clear_n (core_rst_n),
+    .d       (1'b1),
+    .q       (core_reset_synced_n)
+  );
+
+  // One stage that feeds every partition and the top's own core logic
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_reset_synced_n;
+  end
+
+  // Register domain
+  are_sync u_reg_reset_sync (
+    .clk     (reg_clk),
+    .clear_n (reg_rst_n),
+    .d       (1'b1),
+    .q       (reg_reset_n)
+  );
+
+  // Core reset as seen in the register domain
+  are_sync u_core_reset_reg_sync (
+    .clk     (reg_clk),
+    .clear_n (core_rst_n),
+    .d       (1'b1),
+    .q       (core_reset_reg_n)
+  );
+
+endmodule

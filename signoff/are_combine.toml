@@ -1,0 +1,55 @@
+include = "signoff/are_combine.limits.toml"
+design  = "designs/are_combine.json"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/are_combine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/are_combine.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Partition ports
+# ----------------------------------------------------------------------------
+
+# Every port is registered inside the partition. The specification leaves 70%
+# of the core period outside each way and 30% inside.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.65625]
+output_ns = [0.0, 0.65625]
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# ----------------------------------------------------------------------------
+# Macros and scan
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"
+
+[files]
+synth = "build/are_combine/1_synth.v"
+odb   = "build/are_combine/5_place.odb"
