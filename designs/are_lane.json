@@ -47,7 +47,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reorder",
+      "+test=errors",
+      "+test=float",
+      "+test=enables",
+      "+test=mcast",
+      "+test=smallest",
+      "+test=registers",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_transfer"
     ],
     "instance": "dut.u_lane0"
   },

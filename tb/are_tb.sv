@@ -353,6 +353,8 @@ module are_tb;
       if (core_low_cycles > 5 && stream_credit[s])
         fail($sformatf("stream %0d credit during the core reset", s));
       if (!link_rst_n) begin
+        if (stream_credit[s] && core_low_cycles == 0 && core_rst_n)
+          fail($sformatf("stream %0d credit reached its tile before the tile left reset", s));
         credits[s]       = 0;
         credits_total[s] = 0;
         sent_total[s]    = 0;
@@ -1468,8 +1470,8 @@ module are_tb;
   // the flits already received are checked before the state is dropped
   real reset_fall_time = 0.0;
 
-  task automatic assert_resets(input bit core, input bit regs);
-    if (core) begin
+  task automatic assert_resets(input bit core, input bit regs, input bit flush);
+    if (core && flush) begin
       next_build_try = 0;
       @(posedge core_clk);
       @(posedge core_clk);
@@ -1496,7 +1498,7 @@ module are_tb;
   endtask
 
   task automatic pulse_resets(input bit core, input bit regs, input real length_ns);
-    assert_resets(core, regs);
+    assert_resets(core, regs, 1'b1);
     release_resets(core, regs, length_ns);
   endtask
 
@@ -1541,7 +1543,12 @@ module are_tb;
     core_rst_n = 1'b0;
     reg_rst_n  = 1'b0;
     link_rst_n = 1'b0;
+
+    // The RTL's own checks hold only for states that a reset has reached, so
+    // they stay off until the reset has passed every register stage.
+    $assertoff(0, dut);
     #25.0;
+    $asserton(0, dut);
     reg_rst_n = 1'b1;
     #(core_late_ns - link_early_ns);
     link_rst_n = 1'b1;
@@ -1761,9 +1768,23 @@ module are_tb;
     if (credits_total[2] != credits_before + 10)
       fail($sformatf("stream 2 returned %0d read credits, expected 10", credits_total[2] - credits_before));
 
-    // Bad flits among flowing traffic: outside the window ahead and behind, duplicates
+    // Bad flits among flowing traffic: outside the window ahead and behind,
+    // duplicates. Every stream first gets one tag past the window for each
+    // slot, so that a drop that marked its slot would later be read.
     for (int r = 0; r < 2; r++) begin
       gen_round(16'hFFFF, 500, 3, 8);
+      if (r == 0) begin
+        for (int s = 0; s < 16; s++) begin
+          gate = stage_gate[s][0];
+          for (int k = 0; k < 128; k++) begin
+            stage_flit[s].insert(k, {32'h0000_0555, 16'h4000, 16'(gate + 128 + k)});
+            stage_gate[s].insert(k, gate);
+            stage_bad[s].insert(k, 1'b1);
+          end
+          error_required[s] |= ERROR_WINDOW;
+          error_allowed[s]  |= ERROR_WINDOW;
+        end
+      end
       for (int s = 0; s < 16; s++) begin
         if (s == 0 || s == 7 || s == 11 || s == 14) begin
           logic [63:0] flits [$];
@@ -1869,6 +1890,62 @@ module are_tb;
     $display("case %s: %0d rounds, %0d flits compared", name, sets.size(), count);
   endtask
 
+  function automatic logic [15:0] power_of_two(int exponent, bit negative);
+    return {negative, 8'(127 + exponent), 7'h0};
+  endfunction
+
+  // Every index holds a sum whose round bit is set and whose only sticky bit
+  // lies j places below it, at one node of the tree. A node that rounds it
+  // to even instead of up shows in the final value, through the BF16 tie at
+  // 1 + 2^-8 or through a later cancellation.
+  task automatic gen_rounding_sweep();
+    logic [31:0] index;
+    index = 32'h100;
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 1; j <= 7; j++) begin
+        gen_pair(2 * k, index, 16'h3F80);
+        gen_pair(2 * k + 1, index, {9'h067, 7'(1 << (7 - j))});
+        gen_pair(8 + 2 * k, index, 16'hBF80);
+        index++;
+        gen_pair(8 + 2 * k, index, 16'h3F80);
+        gen_pair(9 + 2 * k, index, {9'h067, 7'(1 << (7 - j))});
+        gen_pair(2 * k, index, 16'hBF80);
+        index++;
+      end
+      for (int j = 1; j <= 23; j++) begin
+        gen_pair(2 * k, index, 16'h3F80);
+        gen_pair(2 * k + 1, index, power_of_two(-8, 1'b0));
+        gen_pair(8 + 2 * k, index, power_of_two(-24, 1'b0));
+        gen_pair(9 + 2 * k, index, power_of_two(-24 - j, 1'b0));
+        index++;
+      end
+    end
+    for (int j = 1; j <= 23; j++) begin
+      for (int node = 0; node < 3; node++) begin
+        gen_pair((node == 1) ? 4 : 0, index, 16'h3F80);
+        gen_pair((node == 1) ? 5 : 1, index, power_of_two(-8, 1'b0));
+        gen_pair((node == 0) ? 2 : (node == 1) ? 6 : 4, index, power_of_two(-24, 1'b0));
+        gen_pair((node == 0) ? 3 : (node == 1) ? 7 : 5, index, power_of_two(-24 - j, 1'b0));
+        index++;
+      end
+    end
+    for (int d = 2; d <= 23; d++) begin
+      for (int j = 1; j < d; j++) begin
+        for (int node = 0; node < 2; node++) begin
+          gen_pair((node == 0) ? 0 : 4, index, 16'h3F80);
+          gen_pair((node == 0) ? 1 : 5, index, power_of_two(-8, 1'b0));
+          gen_pair((node == 0) ? 2 : 6, index, power_of_two(-d, 1'b0));
+          gen_pair((node == 0) ? 3 : 7, index, power_of_two(-24, 1'b0));
+          gen_pair((node == 0) ? 10 : 14, index, power_of_two(-24 - j, 1'b0));
+          gen_pair((node == 0) ? 12 : 8, index, power_of_two(-d, 1'b1));
+          index++;
+        end
+      end
+    end
+    for (int s = 0; s < 16; s++)
+      gen_end(s);
+  endtask
+
   task automatic run_float();
     int sets [$];
     run_case("float", 1);
@@ -1887,8 +1964,9 @@ module are_tb;
     gen_round(16'hFFFF, 3000, 2, 0);
     gen_round(16'hFFFF, 3000, 2, 0);
     stress_values = 1'b0;
+    gen_rounding_sweep();
     flush_all(8);
-    sets = '{32'hFFFF, 32'hFFFF};
+    sets = '{32'hFFFF, 32'hFFFF, 32'hFFFF};
     play_rounds(sets);
   endtask
 
@@ -1911,6 +1989,20 @@ module are_tb;
     actions.delete();
     foreach (sets[i])
       actions.push_back(ACTION_NONE);
+    play_rounds_with(sets, actions, 1'b1);
+
+    // N1 of lane 0 alone: its end marker and, at once, the pairs of its next
+    // round, which waits behind a round without it
+    gen_pair(1, 32'h10, 16'h3F80);
+    gen_pair(1, 32'h20, 16'h4000);
+    gen_end(1);
+    gen_pair(1, 32'h05, 16'h4040);
+    gen_pair(1, 32'h06, 16'h4080);
+    gen_end(1);
+    gen_pair(8, 32'h30, 16'hBF80);
+    gen_end(8);
+    sets    = '{32'h0002, 32'h0100, 32'h0002};
+    actions = '{ACTION_NONE, ACTION_NONE, ACTION_NONE};
     play_rounds_with(sets, actions, 1'b1);
 
     // Writes at random points of free-running one-pair rounds
@@ -2113,7 +2205,7 @@ module are_tb;
   // tail pairs are sent shuffled, which takes a long carrier's tags through
   // their wrap out of order. Between pair 200 and the tail less 200 pairs
   // mcast0 must take one pair in every cycle.
-  task automatic bubble_phase(input int carrier, input int pairs, input int tail);
+  task automatic bubble_phase(input int carrier, input int pairs, input int tail, input bit stale_copy);
     int     sets [$];
     int     actions [$];
     longint first_cycle;
@@ -2121,8 +2213,16 @@ module are_tb;
     int     last_pair;
     logic [31:0] index;
 
-    for (int i = 0; i < pairs - tail; i++)
+    // A copy of tag 0 delivered as 65,408 later tags are read lies just
+    // outside the window, so it must be dropped
+    for (int i = 0; i < pairs - tail; i++) begin
+      if (stale_copy && i == 65408) begin
+        gen_bad(carrier, 16'h0, seq_pair[carrier][0]);
+        error_required[carrier] |= ERROR_WINDOW;
+        error_allowed[carrier]  |= ERROR_WINDOW;
+      end
       gen_pair(carrier, 32'(i), random_value());
+    end
     flush_stage(carrier, 1);
     wait_cycles(2);
     for (int i = pairs - tail; i < pairs; i++)
@@ -2170,8 +2270,8 @@ module are_tb;
     int r;
     int first;
 
-    bubble_phase(13, 65800, 500);
-    bubble_phase(0, 2000, 0);
+    bubble_phase(13, 65800, 300, 1'b1);
+    bubble_phase(0, 2000, 0, 1'b0);
 
     // Credit of a lone flit on an idle stream
     r = round_next;
@@ -2338,9 +2438,7 @@ module are_tb;
   // Run: reset
   // ==========================================================================
   task automatic run_reset();
-    logic [31:0] data;
-    bit          done;
-    real         fall;
+    bit trigger;
 
     // The round queued before power-on ended
     play_one(16'hFFFF);
@@ -2352,10 +2450,24 @@ module are_tb;
       gen_round(16'hFFFF, 1500, 3, 0);
       flush_all(1);
       start_round(16'hFFFF);
-      wait_cycles($urandom_range(1000, 200));
+      wait_cycles((trial < 2) ? $urandom_range(1000, 200) : $urandom_range(300, 20));
+
+      // The reset falls in the cycle after a credit pulse or after a flit
+      next_build_try = 0;
+      wait_cycles(2);
+      trigger = 1'b0;
+      for (int waited = 0; waited < 4000 && !trigger; waited++) begin
+        @(posedge core_clk);
+        for (int s = 0; s < 16; s++)
+          if ((trial < 2) ? stream_credit[s] : stream_valid[s])
+            trigger = 1'b1;
+      end
+      if (!trigger)
+        fail("stimulus: no credit or flit to time the reset by");
+      #0.1;
 
       // Stimulus for after the reset is queued while the tiles are held
-      assert_resets(1'b1, trial % 2 == 1);
+      assert_resets(1'b1, trial % 2 == 1, 1'b0);
       gen_round(16'hFFFF, 300, 3, 0);
       for (int s = 0; s < 16; s++)
         release_seq[s] = end_seq[s][0];
