@@ -15,12 +15,20 @@ include flow/Makefile.flow
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
+# The three levels run side by side, each into its own folder.
 ci-function:
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(CI_CHECKS) || exit 1; \
-	done
+	@mkdir -p build/ci
+	@pids=""; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(CI_CHECKS) > build/ci/$$level.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do tail -n 12 build/ci/$$level.log; done; \
+	exit $$status
 
 # The lane is judged on the database that CI placed, the others on their
 # synthesized netlists.

@@ -48,8 +48,9 @@ testbench (``+test=NAME``).
        clear, ``reg_ack`` rises once per request, read data is captured in
        the register domain, the reset lasts at least three ``reg_clk``
        periods.
-     - Bench run ``reset`` (each domain alone and both, in each cycle of a
-       register transfer, access in the first cycle after reset)
+     - Bench run ``reset_transfer`` (each domain alone and both, in each of
+       16 register cycles of a write and of a read, access in the first cycle
+       after reset)
    * - R4
      - A multicast credit counter loaded from a register could not be
        reprogrammed safely, and one stopped receiver filled the staging
@@ -146,7 +147,7 @@ testbench (``+test=NAME``).
      - When ``reg_ack`` rises the request level passed to the core is
        withdrawn, and ``reg_ack`` with its read data is held until
        ``reg_req`` falls, whatever the core reset does.
-     - Bench run ``reset`` (request held high across a core reset)
+     - Bench run ``reset_transfer`` (request held high across a core reset)
    * - S5
      - The top's IR-drop analysis had no load for the five partitions, so
        the 3% total was never checked.
