@@ -156,6 +156,9 @@ MCAST_ENABLE bit set during a round            The port is served from the
                                                first flit of the next round
 MCAST_ENABLE bit cleared during a round        The port misses every later
                                                flit from the next staging read
+MCAST_ENABLE bit cleared and set again with    The port stays served, because
+no staging read between                        the served set changes only at
+                                               a staging read
 Flit sent and credit received in one cycle     The count is unchanged, except
                                                at a count of 0, where the
                                                credit is ignored and the count

@@ -33,6 +33,7 @@ module are_tb;
   localparam int ACTION_NONE          = 0;
   localparam int ACTION_ENABLE_PORT2  = 1;
   localparam int ACTION_BOUNCE_PORT1  = 2;
+  localparam int ACTION_PAUSE_PORT1   = 3;
 
   typedef logic [63:0] pair_queue_t [$];
 
@@ -1351,6 +1352,20 @@ module are_tb;
         wait_cycles(150);
         reg_write_word(ADDR_MCAST_ENABLE, 32'hF);
       end
+      ACTION_PAUSE_PORT1: begin
+        // The round stalls on its held end marker after 100 flits, so the
+        // staging buffer stays empty and port 1 is cleared and set again
+        // between two reads. The port must then stay in the served set.
+        while (!(port_round[0] == r && port_pos[0] >= 100))
+          wait_cycles(4);
+        wait_cycles(50);
+        reg_write_word(ADDR_MCAST_ENABLE, 32'hD);
+        reg_write_word(ADDR_MCAST_ENABLE, 32'hF);
+        wait_cycles(50);
+        if (port_pos[0] != 100)
+          fail("stimulus: a staging read during the port 1 bounce");
+        port_skip_ok[1] = 1'b0;
+      end
       default: ;
     endcase
   endtask
@@ -1942,8 +1957,70 @@ module are_tb;
         end
       end
     end
-    for (int s = 0; s < 16; s++)
-      gen_end(s);
+  endtask
+
+  // One node operand on stream s: a BF16 value, plus a second one on its
+  // level-1 partner (s + 1) unless that is zero, which the lane adds exactly
+  function automatic void gen_operand(int s, logic [31:0] index, logic [15:0] high, logic [15:0] low);
+    gen_pair(s, index, high);
+    if (low != 16'h0000)
+      gen_pair(s + 1, index, low);
+  endfunction
+
+  // Sums that meet at one chosen node: exact cancellations at every
+  // leading-one position, left normalizations that round up onto a BF16 tie,
+  // and infinities of both signs
+  task automatic gen_node_cases();
+    logic [15:0] tie_cases [6][4] = '{
+      '{16'h3E07, 16'hB318, 16'hBC92, 16'h32F0},
+      '{16'h4184, 16'h3629, 16'hC062, 16'hB617},
+      '{16'h4391, 16'hB8BF, 16'hC285, 16'h38B0},
+      '{16'h418C, 16'h3634, 16'hC05A, 16'hB60A},
+      '{16'h3C06, 16'hB022, 16'hBB29, 16'h3028},
+      '{16'h408D, 16'hB525, 16'hBF4A, 16'h34BD}};
+    logic [15:0] infinity_cases [5][2] = '{
+      '{16'h7F80, 16'hFF80},
+      '{16'hFF80, 16'h7F80},
+      '{16'h7F80, 16'h7F80},
+      '{16'h7F80, 16'hFF7F},
+      '{16'hFF7F, 16'h7F80}};
+    // Lane level-2 nodes, combine level-1 nodes, root
+    int          left  [8] = '{0, 2, 4, 6, 0, 4, 0, 2};
+    int          right [8] = '{8, 10, 12, 14, 2, 6, 4, 6};
+    logic [31:0] index;
+
+    index = 32'h1000;
+    for (int node = 0; node < 8; node++) begin
+      for (int k = 2; k <= 23; k++) begin
+        gen_operand(left[node], index, 16'h3F80, power_of_two(-k, 1'b0));
+        gen_operand(right[node], index, 16'hBF80, 16'h0000);
+        index++;
+      end
+      for (int k = 1; k <= 23; k++) begin
+        gen_operand(left[node], index, 16'h4000, 16'h0000);
+        gen_operand(right[node], index, 16'hC000, power_of_two(-k, 1'b0));
+        index++;
+      end
+      foreach (tie_cases[c]) begin
+        gen_operand(left[node], index, tie_cases[c][0], tie_cases[c][1]);
+        gen_operand(right[node], index, tie_cases[c][2], tie_cases[c][3]);
+        index++;
+      end
+      foreach (infinity_cases[c]) begin
+        gen_operand(left[node], index, infinity_cases[c][0], 16'h0000);
+        gen_operand(right[node], index, infinity_cases[c][1], 16'h0000);
+        index++;
+      end
+    end
+
+    // Level-1 nodes of every lane
+    for (int s = 0; s < 16; s += 2) begin
+      foreach (infinity_cases[c]) begin
+        gen_pair(s, index, infinity_cases[c][0]);
+        gen_pair(s + 1, index, infinity_cases[c][1]);
+        index++;
+      end
+    end
   endtask
 
   task automatic run_float();
@@ -1965,6 +2042,9 @@ module are_tb;
     gen_round(16'hFFFF, 3000, 2, 0);
     stress_values = 1'b0;
     gen_rounding_sweep();
+    gen_node_cases();
+    for (int s = 0; s < 16; s++)
+      gen_end(s);
     flush_all(8);
     sets = '{32'hFFFF, 32'hFFFF, 32'hFFFF};
     play_rounds(sets);
@@ -2196,6 +2276,20 @@ module are_tb;
     for (int p = 0; p < 4; p++)
       if (port_starts[p].size() != starts_seen[p] + 1 || port_starts[p][starts_seen[p]] != round_next - 1)
         fail($sformatf("mcast%0d: flits of a round served by no port", p));
+
+    // Port 1 cleared and set again while no staging read happens keeps its round
+    for (int i = 0; i < 200; i++)
+      gen_pair(0, 32'(i), random_value());
+    gen_end(0);
+    for (int i = 0; i < 200; i++)
+      gen_pair(1, 32'(1000 + i), random_value());
+    gen_end(1);
+    flush_all(1);
+    sets    = '{32'h0003};
+    actions = '{ACTION_PAUSE_PORT1};
+    play_rounds_with(sets, actions, 1'b0);
+    if (port_last_done[1] != round_next - 1)
+      fail("mcast1 lost its round after a bounce between staging reads");
   endtask
 
   // ==========================================================================
