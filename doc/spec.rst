@@ -488,27 +488,33 @@ reg_clk        5.0 ns       10 ns        Asynchronous to core_clk
 7.1 Outline
 -----------
 
-The die is planned at about 530 x 88 um (6.0:1). Its outline is fixed at RTL
-freeze from the synthesized area. The partitions stand in one row at
-mid-height, about 2 um apart, from west to east ``u_lane0``, ``u_lane1``,
-``u_combine``, ``u_lane2``, ``u_lane3``. The table gives the planned regions.
+The partitions' outlines hold their placed cell area at the utilization
+targets (lane 52%, combine 54%), and their common height is chosen so that the
+strip comes out near 6:1. Widths and places are multiples of 0.432 um. The
+partitions stand in one row at mid-height, 2.16 um apart, from west to east
+``u_lane0``, ``u_lane1``, ``u_combine``, ``u_lane2``, ``u_lane3``. The table
+gives the regions, as placed in the run recorded in runs/top_place.rst.
 
-==========================  ==============  ==================================
-Region                      Size (um)       Contents
-==========================  ==============  ==================================
-West region                 20 x 88         Register port, reset
-                                            synchronizers, stream table
-Lane (each of four)         100 x 75        Partition, 52% utilization
-Combine                     85 x 75         Partition, 54% utilization
-North and south channels    about 6.5 high  Top's stream and multicast port
-                                            registers
-East reserve                10 x 88         Kept free for the ECO
-==========================  ==============  ==================================
+==========================  =================  ==============================
+Region                      Size (um)          Contents
+==========================  =================  ==============================
+Die                         551.664 x 90.720   6.08:1
+West region                 20.304 wide        Register port, reset
+                                               synchronizers, stream table
+Lane (each of four)         105.408 x 77.760   Partition
+Combine                     90.288 x 77.760    Partition
+North and south channels    6.480 high         Top's stream and multicast
+                                               port registers
+East reserve                10.800 wide        Kept free for the ECO
+==========================  =================  ==============================
 
-The widths add up to 20 + 4 x 100 + 85 + 4 x 2 + 10 = 523 um. Utilization is
-the standard-cell area (taps included, fill and decap excluded) over the core
-area less macros and their halos, measured on the final layout. A channel
-without cells is at most 12 um wide at every level.
+The widths add up to 20.304 + 4 x 105.408 + 90.288 + 4 x 2.16 + 10.8 =
+551.664 um, and the height to 77.76 + 2 x 6.48 = 90.72 um. The plan's
+530 x 88 um assumed lanes of 100 x 75 um. The placed lanes need about 5% more
+area, which the taller row absorbs. The outline is fixed at RTL freeze.
+Utilization is the standard-cell area (taps included, fill and decap
+excluded) over the core area less macros and their halos, measured on the
+final layout. A channel without cells is at most 12 um wide at every level.
 
 Lane *k* takes the streams of tiles 2\ *k* and 2\ *k*\ +1 on both edges, so
 no stream runs more than about one lane width lengthwise. The top's stream
@@ -528,7 +534,7 @@ about the y axis.
 In a lane the SRAMs stand in two columns against the west and east edges,
 each column one SRAM flush with the north core edge and one flush with the
 south, with their pin edges facing inward. The 67.2 um of the two SRAMs leave
-about 7.8 um of the 75 um height between them. The north streams' ingress and
+6.24 um of the 73.44 um core height between them. The north streams' ingress and
 level-1 node sit in the north half and the south streams' in the south half,
 and the level-2 node sits in the middle. The output registers and pins are
 placed at the north-east corner, beside the combine-facing SRAM column of a
@@ -634,3 +640,20 @@ The planned cell counts are 21,000 for a lane, 18,000 for the combine and
 13,000 for the top's own logic, 52,000 unique and about 115,000 placed. The
 limits allow twice the plan, and the synthesized netlist may hold 1.5 times
 it.
+
+The table compares the plan with the placed databases of the run recorded in
+runs/top_place.rst and runs/partition_place.rst (placement stage, before the
+clock tree and hold repair).
+
+=============  ==========  ===========  ================
+Level          Plan        Placed       Utilization
+=============  ==========  ===========  ================
+are_lane       21,000      21,343       50.3% (52%)
+are_combine    18,000      18,511       52.3% (54%)
+are_top        13,000      16,934       not a target
+=============  ==========  ===========  ================
+
+``HEAD_DEPTH`` is 4, which brings the lane nearest its plan. A depth of 3
+synthesized 837 cells fewer, about 500 below the plan. The top synthesizes to
+about 13,900 cells, and repair at placement adds about 3,000 buffers on the
+long wires along the strip.

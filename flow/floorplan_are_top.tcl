@@ -88,31 +88,43 @@ set halo_y [lindex $macro_halo($level) 1]
 set channel(north) [list [expr {$row_top + $halo_y}] $core_top]
 set channel(south) [list $core_bottom [expr {$row_bottom - $halo_y}]]
 
-# Multicast fences
+# Port registers
+# Registers are taken by the x of the pin that they serve, each once.
+proc by_pin_position {entries} {
+  set cells {}
+  foreach entry [lsort -real -index 0 $entries] {
+    set inst [lindex $entry 1]
+    if {$inst ni $cells} { lappend cells $inst }
+  }
+  return $cells
+}
+
+# Multicast registers
 # Each port's output, valid and credit registers, with their clock gates
 set combine_box [[$block findInst u_combine] getBBox]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set combine_left  [expr {[$combine_box xMin] / double($dbu)}]
 set combine_right [expr {[$combine_box xMax] / double($dbu)}]
 for {set port 0} {$port < 4} {incr port} {
-  lassign $mcast_fence($port) edge side
-  set members {}
+  lassign $mcast_box($port) edge side
+  set entries {}
   foreach bterm [$block getBTerms] {
     if {![string match "mcast${port}_*" [$bterm getName]]} continue
     set direction [expr {[$bterm getIoType] eq "INPUT" ? "load" : "driver"}]
-    lappend members {*}[port_registers [$bterm getNet] $direction]
+    set x [[$bterm getBBox] xMin]
+    foreach inst [port_registers [$bterm getNet] $direction] { lappend entries [list $x $inst] }
   }
   if {$side eq "west"} {
-    set span [list $combine_left [expr {$combine_left + $mcast_fence_width}]]
+    set span [list $combine_left [expr {$combine_left + $mcast_box_width}]]
   } else {
-    set span [list [expr {$combine_right - $mcast_fence_width}] $combine_right]
+    set span [list [expr {$combine_right - $mcast_box_width}] $combine_right]
   }
   lassign $span x0 x1
   lassign $channel($edge) y0 y1
-  make_fence mcast$port [list $x0 $y0 $x1 $y1] [lsort -unique $members]
+  place_in_box mcast$port [list $x0 $y0 $x1 $y1] [by_pin_position $entries]
 }
 
-# Stream fences
+# Stream registers
 # Each lane input's flit, valid and credit registers, over its lane pins
 foreach entry $partition_row {
   lassign $entry name master
@@ -124,7 +136,7 @@ foreach entry $partition_row {
     for {set bit [expr {64 * $input}]} {$bit < 64 * ($input + 1)} {incr bit} { lappend pins "in_flit\[$bit\]" }
     set x0 Inf
     set x1 -Inf
-    set members {}
+    set entries {}
     foreach pin $pins {
       set iterm [$inst findITerm $pin]
       set box [$iterm getBBox]
@@ -132,26 +144,21 @@ foreach entry $partition_row {
       set x1 [expr {max($x1, [$box xMax] / double($dbu))}]
       set edge [expr {[$box yMin] > $middle ? "north" : "south"}]
       set direction [expr {[$iterm isOutputSignal] ? "load" : "driver"}]
-      lappend members {*}[port_registers [$iterm getNet] $direction]
+      foreach register [port_registers [$iterm getNet] $direction] {
+        lappend entries [list [$box xMin] $register]
+      }
     }
     lassign $channel($edge) y0 y1
-    make_fence ${name}_in$input [list [expr {$x0 - $stream_fence_margin}] $y0 \
-      [expr {$x1 + $stream_fence_margin}] $y1] [lsort -unique $members]
+    place_in_box ${name}_in$input [list [expr {$x0 - $stream_box_margin}] $y0 \
+      [expr {$x1 + $stream_box_margin}] $y1] [by_pin_position $entries]
   }
 }
 
-# ECO reserve
+# ECO band
 # The band's blockage is soft: a hard one makes the legalizer reject the
-# band's own taps and end caps (DPL-0004). The obstructions leave the supply
-# straps in place and keep signal routing out, in global routing too.
-set band_left [expr {$die_right - $eco_band_width}]
-create_blockage -soft -region [list $band_left $die_bottom $die_right $die_top]
-foreach layer $eco_band_layers {
-  create_obstruction -region [list $band_left $die_bottom $die_right $die_top] -layer $layer -except_pg
-}
-set middle [expr {($die_bottom + $die_top) / 2.0}]
-create_obstruction -region [list $combine_right [expr {$middle - $eco_corridor_height / 2.0}] \
-  $band_left [expr {$middle + $eco_corridor_height / 2.0}]] -layer $eco_corridor_layer -except_pg
+# band's own taps and end caps (DPL-0004). Its routing obstructions follow
+# the power grid.
+create_blockage -soft -region [list [expr {$die_right - $eco_band_width}] $die_bottom $die_right $die_top]
 
 # Taps
 insert_taps $level

@@ -163,9 +163,14 @@ proc place_pin_run {ports edge centre pitch layer_name} {
 
 # Port registers
 # The flops and clock gates next to a net, either driving it or loaded by it,
-# directly or through one logic cell, and the clock gates of those flops.
+# through buffers and inverters and at most one other logic cell, and the
+# clock gates of those flops.
 proc is_sequential {inst} {
   return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
 proc net_driver {net} {
@@ -183,32 +188,49 @@ proc net_loads {net} {
   return $loads
 }
 
-proc port_registers {net direction} {
+proc registers_before {net logic_cells} {
+  set driver [net_driver $net]
+  if {$driver eq "" || [[$driver getMaster] isBlock]} { return {} }
+  if {[is_sequential $driver]} { return [list $driver] }
+  if {![is_buffer $driver]} {
+    if {$logic_cells == 0} { return {} }
+    incr logic_cells -1
+  }
   set found {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend found {*}[registers_before [$iterm getNet] $logic_cells]
+    }
+  }
+  return $found
+}
+
+proc registers_after {net logic_cells} {
+  set found {}
+  foreach load [net_loads $net] {
+    if {[[$load getMaster] isBlock]} continue
+    if {[is_sequential $load]} {
+      lappend found $load
+      continue
+    }
+    set budget $logic_cells
+    if {![is_buffer $load]} {
+      if {$budget == 0} continue
+      incr budget -1
+    }
+    set output [$load findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend found {*}[registers_after [$output getNet] $budget]
+    }
+  }
+  return $found
+}
+
+proc port_registers {net direction} {
   if {$direction eq "driver"} {
-    set driver [net_driver $net]
-    if {$driver eq ""} { return {} }
-    if {[is_sequential $driver]} {
-      lappend found $driver
-    } elseif {![[$driver getMaster] isBlock]} {
-      foreach iterm [$driver getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        set source [net_driver [$iterm getNet]]
-        if {$source ne "" && [is_sequential $source]} { lappend found $source }
-      }
-    }
+    set found [registers_before $net 1]
   } else {
-    foreach load [net_loads $net] {
-      if {[is_sequential $load]} {
-        lappend found $load
-      } elseif {![[$load getMaster] isBlock]} {
-        set output [$load findITerm Y]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-        foreach next [net_loads [$output getNet]] {
-          if {[is_sequential $next]} { lappend found $next }
-        }
-      }
-    }
+    set found [registers_after $net 1]
   }
   foreach flop $found {
     set clock_net [[$flop findITerm CLK] getNet]
@@ -219,20 +241,43 @@ proc port_registers {net direction} {
   return [lsort -unique $found]
 }
 
-# Fences
-# An exclusive region: its members are placed inside the box, and every
-# other cell outside it.
-proc make_fence {name box members} {
+# Pre-placed cells
+# The cells are set in the rows inside a box, in columns from west to east
+# in the order given, and held FIRM so that global placement builds the rest
+# around them. Legalization later resolves any overlap with a tap.
+proc place_in_box {name box cells} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign $box x0 y0 x1 y1
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $members {
-    $group addInst $inst
+  set left  [expr {round($x0 * $dbu)}]
+  set right [expr {round($x1 * $dbu)}]
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] >= round($y0 * $dbu) && [$row_box yMax] <= round($y1 * $dbu) &&
+        [$row_box xMin] <= $left && [$row_box xMax] >= $right} {
+      lappend rows [list [$row_box yMin] $row]
+    }
   }
-  puts [format "fence %-12s %4d cells in %.3f %.3f %.3f %.3f" $name [llength $members] $x0 $y0 $x1 $y1]
+  set rows [lsort -integer -index 0 $rows]
+  set row_count [llength $rows]
+  if {$row_count == 0} { error "no row spans the box of $name" }
+  set columns [expr {([llength $cells] + $row_count - 1) / $row_count}]
+  set pitch [expr {($right - $left) / double($columns)}]
+  set index 0
+  foreach inst $cells {
+    set column [expr {$index / $row_count}]
+    lassign [lindex $rows [expr {$index % $row_count}]] row_y row
+    set site_width [[$row getSite] getWidth]
+    set origin_x [lindex [$row getOrigin] 0]
+    set x [expr {$left + round($column * $pitch)}]
+    set x [expr {$origin_x + (($x - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+    if {$x + [[$inst getMaster] getWidth] > $right} { error "$name does not fit its box" }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  puts [format "placed %-12s %4d cells in %d rows of %.3f %.3f %.3f %.3f" \
+    $name [llength $cells] $row_count $x0 $y0 $x1 $y1]
 }

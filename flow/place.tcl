@@ -18,6 +18,14 @@ global_placement -timing_driven -routability_driven -skip_io \
   -density $place_density($level) \
   -pad_left $place_pad_left -pad_right $place_pad_right
 
+# Port registers that the floorplan held FIRM are released for repair and
+# legalization.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max

@@ -12,9 +12,20 @@ suppress_message STA 1212
 read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer($level) \
   -clock $clock_routing_layer_min-$max_routing_layer($level)
-estimate_parasitics -placement
-
 set prefix $out_dir/reports/${stage}
+
+# Parasitics
+# Placement estimates unless PARASITICS is global_route, which times the
+# design on a global route with at most ten congestion passes.
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
+if {$parasitics eq "global_route"} {
+  set prefix ${prefix}_grt
+  global_route -allow_congestion -congestion_iterations 10 -verbose \
+    -congestion_report_file ${prefix}_congestion.rpt
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # Paths
 report_checks -path_delay max -scenes SS -group_path_count 10 -fields {slew capacitance fanout} \
@@ -123,6 +134,7 @@ set setup_tns   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set summary [open ${prefix}_summary.txt w]
 puts $summary [format "level            %s" $level]
 puts $summary [format "stage            %s" $stage]
+puts $summary [format "parasitics       %s" $parasitics]
 puts $summary [format "setup_wns_ps     %.1f" [expr {min(0.0, $setup_slack)}]]
 puts $summary [format "setup_slack_ps   %.1f" $setup_slack]
 puts $summary [format "setup_tns_ps     %.1f" $setup_tns]

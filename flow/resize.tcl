@@ -20,6 +20,12 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design -max_wire_length $max_wire_length_um -max_utilization [expr {$max_utilization($level) * 100}]
 set_case_analysis 0 [get_ports scan_en]
 
+# Legal placement of the repaired design
+# Buffers on wires that cross a partition move to the nearest rows, up to
+# 40 um in the top, so setup is repaired on the legal placement.
+detailed_placement
+estimate_parasitics -placement
+
 # Setup repair before the clock tree, with ideal clocks
 if {[info exists port_path_delay_ps($level)]} {
   set link_inputs  [get_ports -filter "direction == input" $port_path_ports($level)]

@@ -8,3 +8,15 @@ combine_place,are_combine,5_place,0,0,-12.1,not routed,not routed,3527,21788,par
 top_gpl_density_050,are_top,5_1_global,,,,not routed,not routed,,,top_place.rst
 top_wires_unlimited,are_top,5_place,-300.6,-1441.4,2.4,not routed,not routed,2984,17135,top_place.rst
 top_place,are_top,5_place,-17.4,-118.0,2.4,not routed,not routed,3127,17963,top_place.rst
+synth_rightsized_lane,are_lane,1_synth,,,,,,3838,20919,synth_rightsized.rst
+synth_rightsized_combine,are_combine,1_synth,,,,,,3075,17939,synth_rightsized.rst
+synth_rightsized_top,are_top,1_synth,,,,,,2012,13729,synth_rightsized.rst
+lane_budget_no_margin,are_lane,5_place,0,0,-14.1,not routed,not routed,3098,21343,outline_6to1.rst
+combine_budget_no_margin,are_combine,5_place,0,0,-8.9,not routed,not routed,2934,18511,outline_6to1.rst
+lane_outline_6to1,are_lane,5_place,0,0,-14.1,not routed,not routed,3099,21343,outline_6to1.rst
+combine_outline_6to1,are_combine,5_place,0,0,-8.9,not routed,not routed,2935,18511,outline_6to1.rst
+top_reserve_before_grid,are_top,4_pdn,,,,not routed,not routed,,,eco_reserve.rst
+top_port_fences,are_top,5_1_global,,,,not routed,not routed,,,top_ports.rst
+top_repair_then_legalize,are_top,5_place,-1.2,-1.2,1.9,not routed,not routed,2818,16934,top_ports.rst
+top_ports_placed,are_top,5_place,0,0,1.9,not routed,not routed,2819,16934,top_ports.rst
+top_ports_global_route,are_top,5_place,-263.7,-7122.4,2.1,1512,not routed,2819,16934,top_ports.rst

@@ -18,7 +18,8 @@ sdc  = ["constraints/are_combine.shift.sdc"]
 # ----------------------------------------------------------------------------
 
 # Every port is registered inside the partition. The specification leaves 70%
-# of the core period outside each way and 30% inside.
+# of the core period outside each way and 30% inside. Shift mode keeps the
+# same split, so the top's long scan wires have the larger share.
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
@@ -28,8 +29,8 @@ output_ns = [0.0, 0.65625]
 [[timing.port]]
 name       = "*"
 modes      = ["shift"]
-input_pct  = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+input_pct  = [0.0, 70.0]
+output_pct = [0.0, 70.0]
 
 [[timing.port]]
 name    = "*"

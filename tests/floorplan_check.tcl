@@ -6,6 +6,7 @@ set flow_dir [file normalize [file dirname [info script]]/../flow]
 source $flow_dir/settings/platform.tcl
 source $flow_dir/settings/floorplan.tcl
 source $flow_dir/settings/scan.tcl
+source $flow_dir/floorplan_procs.tcl
 set route_settings [expr {[info exists ::env(ROUTE_SETTINGS)] ? $::env(ROUTE_SETTINGS) : "$flow_dir/settings/route.tcl"}]
 source $route_settings
 
@@ -210,6 +211,67 @@ if {$partition} {
     if {[[$inst getBBox] xMax] > $band} { incr inside }
   }
   check [expr {$inside == 0}] "the east ECO band of $eco_band_width um is free of cells ($inside inside)"
+
+  # Signal routing is kept off the band's layers and off the M6 corridor,
+  # which runs from the combine's east edge to the band.
+  set combine_box [[$block findInst u_combine] getBBox]
+  set covered [dict create]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [[$box getTechLayer] getName]
+    if {[$box xMax] == [$die xMax] && [$box xMin] <= $band && [$box yMin] == [$die yMin] && [$box yMax] == [$die yMax]} {
+      dict set covered band_$layer 1
+    }
+    if {$layer eq $eco_corridor_layer} {
+      if {[$box xMin] == [$combine_box xMax]} { dict set covered corridor_west 1 }
+      if {[$box xMax] == $band} { dict set covered corridor_east 1 }
+    }
+  }
+  foreach layer $eco_band_layers {
+    check [dict exists $covered band_$layer] "signal routing is kept off $layer across the ECO band"
+  }
+  check [expr {[dict exists $covered corridor_west] && [dict exists $covered corridor_east]}] \
+    "an $eco_corridor_layer corridor is kept from the combine to the ECO band"
+
+  # Stream registers stand within 40 um of the lane pins that they feed,
+  # multicast registers over the combine, legalization aside.
+  set far {}
+  foreach entry $partition_row {
+    lassign $entry name master
+    if {$master ne "are_lane"} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {![regexp {^in_(flit|valid|credit)} [[$iterm getMTerm] getName]]} continue
+      set direction [expr {[$iterm isOutputSignal] ? "load" : "driver"}]
+      set pin [$iterm getBBox]
+      foreach register [port_registers [$iterm getNet] $direction] {
+        set box [$register getBBox]
+        set dx [expr {([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2.0}]
+        set dy [expr {([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2.0}]
+        set distance [expr {(abs($dx) + abs($dy)) / $dbu}]
+        if {$distance > 40.0} { lappend far "[$register getName] [format %.1f $distance]" }
+      }
+    }
+  }
+  check [expr {[llength $far] == 0}] \
+    "stream registers stand within 40 um of their lane pins ([llength $far] not) [lrange $far 0 1]"
+
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^mcast\d_} [$bterm getName]]} continue
+    set direction [expr {[$bterm getIoType] eq "INPUT" ? "load" : "driver"}]
+    lappend registers {*}[port_registers [$bterm getNet] $direction]
+  }
+  set registers [lsort -unique $registers]
+  set slack [expr {round(5.0 * $dbu)}]
+  set outside {}
+  foreach register $registers {
+    set box [$register getBBox]
+    if {[$box xMin] < [$combine_box xMin] - $slack || [$box xMax] > [$combine_box xMax] + $slack} {
+      lappend outside [$register getName]
+    }
+  }
+  check [expr {[llength $registers] > 0 && [llength $outside] == 0}] \
+    "[llength $registers] multicast registers stand within 5 um of the combine's span ([llength $outside] not) [lrange $outside 0 1]"
 }
 
 # ----------------------------------------------------------------------------

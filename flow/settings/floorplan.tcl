@@ -133,24 +133,28 @@ set pin_layer_top_horizontal M4
 set register_pin_span     {46.0 84.0}
 set scan_pin_span         {4.0 40.0}
 
-# Port register fences
+# Port register boxes
 # Multicast output and credit registers stand in the channel beside the
 # combine, on the side that faces their pins, so that the ECO can move a pin
 # up to about 400 um without moving a register. Stream registers stand in
 # the channel over the lane pins that they feed.
-set mcast_fence_width   20.0
-set mcast_fence(0)      {north west}
-set mcast_fence(1)      {north east}
-set mcast_fence(2)      {south west}
-set mcast_fence(3)      {south east}
-set stream_fence_margin 2.0
+set mcast_box_width   20.0
+set mcast_box(0)      {north west}
+set mcast_box(1)      {north east}
+set mcast_box(2)      {south west}
+set mcast_box(3)      {south east}
+set stream_box_margin 2.0
 
 # ECO reserve
 # The east band stays free of cells, and M6 and M7 across it are kept from
-# signal routing. An M6 corridor from the combine's east edge to the band
-# keeps tracks for the 260 nets of the two moved multicast ports: six strap
-# pitches of 4.32 um hold about 55 free M6 tracks each, 330 in all.
+# signal routing. An M6 corridor at mid-height joins it from the combine for
+# the 260 nets of the two moved multicast ports. West of the mcast1 pins,
+# mcast1's own 130 nets take the tracks of their base wires, which the ECO
+# removes, so the corridor holds 130 tracks there and 260 east of them. With
+# about 55 free M6 tracks in each 4.32 um strap pitch, three pitches give
+# 165 tracks and six give 330.
 set eco_band_width       10.0
 set eco_band_layers      {M6 M7}
-set eco_corridor_height  25.920
 set eco_corridor_layer   M6
+set eco_corridor_west    12.960
+set eco_corridor_east    25.920

@@ -20,10 +20,11 @@ set max_buffer_percent     20
 
 # Setup margin of repair
 # A partition's port registers may arrive up to 30 ps from the mean clock
-# once the tree is built, and its port paths are timed from that mean.
+# once the tree is built, and its port paths are timed from that mean. The
+# top keeps 15 ps for the legalization that follows repair.
 set setup_margin_ps(are_lane)    30
 set setup_margin_ps(are_combine) 30
-set setup_margin_ps(are_top)     0
+set setup_margin_ps(are_top)     15
 
 # Port path target of the top
 # The base layout holds every stream and multicast port path under 250 ps
@@ -34,3 +35,10 @@ set setup_margin_ps(are_top)     0
 set port_path_delay_ps(are_top) [expr {937.5 - 28.0 - 250.0}]
 set port_path_ports(are_top) {stream*_valid stream*_flit[*] stream*_credit
   mcast*_valid mcast*_flit[*] mcast*_credit}
+
+# Utilization limit of repair
+# Repair stops adding cells at this share of the core. The top's share
+# counts its partitions, which fill most of its core.
+set max_utilization(are_lane)    0.80
+set max_utilization(are_combine) 0.80
+set max_utilization(are_top)     1.00
