@@ -13,9 +13,10 @@ hardened levels: `are_lane` (placed four times), `are_combine` and `are_top`.
 
 ## Status
 
-Figures are from commit FIGURES_COMMIT, the flow through placement and the
-testbench runs named in the table. The design is not signed off: clock tree,
-routing, GDS and the full `signoff` run are not built yet.
+Figures are from commit 5532aa2 (RTL, constraints and flow through placement)
+and from the testbench runs named in the table. The design is not signed off:
+clock trees, routing, GDS and the full `signoff` run are not built yet, and
+signoff/pending lists the known misses with their figures.
 
 The table gives the requirements' targets against what has been measured so
 far. Timing is after placement at SS (0.63 V, 100 C) with 5% OCV, 10% on the
