@@ -616,7 +616,9 @@ path is pin to register or register to pin. The specification gives each
 partition 30% of the period (281 ps) for such a path and the outside 70%
 (656 ps), which the partitions' constraints set as their input and output
 delays. A lane-to-combine path then holds the lane's part, at most 281 ps, the
-top's wire of up to about 220 um on M6 and M7, and the combine's part.
+top's wire of up to about 220 um on M6 and M7, and the combine's part. Shift
+mode keeps the same split of its 10 ns period, so the top's long scan wires
+have the larger share.
 
 9.4 Credit loops
 ----------------
