@@ -15,7 +15,7 @@ include flow/Makefile.flow
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The three levels run side by side, each into its own folder.
 ci-function:

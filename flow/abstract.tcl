@@ -5,10 +5,10 @@
 source [file dirname [file normalize [info script]]]/load.tcl
 
 set view $::env(VIEW)
-set abstract_dir $out_dir/abstract
+set abstract_dir [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : "$out_dir/abstract"}]
 file mkdir $abstract_dir
 
-read_db $out_dir/5_place.odb
+read_db [expr {[info exists ::env(ABSTRACT_DB)] ? $::env(ABSTRACT_DB) : "$out_dir/5_place.odb"}]
 
 if {$view eq "LEF"} {
 
@@ -22,9 +22,27 @@ if {$view eq "LEF"} {
   # view, so the clock port's arcs carry none.
   read_timing_views [list $view]
   set ::timing_view 1
+  set routed [info exists ::env(ABSTRACT_SPEF)]
+  if {$routed} {
+    set ::clock_tree_built 1
+  }
   read_sdc $::env(SDC)
   set_routing_layers -signal $min_routing_layer-$max_routing_layer($level) \
     -clock $clock_routing_layer_min-$max_routing_layer($level)
-  estimate_parasitics -placement
+  if {$routed} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(ABSTRACT_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name ${level}_$view -cell_name $level $abstract_dir/${level}_$view.lib
+
+  # Clock insertion for the top's tree
+  # The mean arrival of the registers behind the clock pin, which the top
+  # balances its own registers against.
+  source /opt/signoff/sdc.tcl
+  set insertion [mean_clock_arrival core_clk]
+  set file [open $abstract_dir/${level}_clock_$view.tcl w]
+  puts $file "set partition_insertion_ps($level,$view) [format %.1f $insertion]"
+  close $file
 }

@@ -12,8 +12,8 @@ read_db $out_dir/2_scan.odb
 make_outline $level
 
 # Staging buffer
-# Both SRAMs in one central column, flush with the north and south core
-# edges, between the west and east lane halves.
+# Both SRAMs in one column against the east edge, flush with the north and
+# south core edges.
 place_sram_slots $level
 
 # Pins

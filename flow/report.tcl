@@ -20,6 +20,10 @@ set prefix $out_dir/reports/${stage}
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
 if {$parasitics eq "global_route"} {
   set prefix ${prefix}_grt
+  source $flow_dir/settings/grt.tcl
+  foreach {layers adjustment} $route_adjustment($level) {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
   global_route -allow_congestion -congestion_iterations 10 -verbose \
     -congestion_report_file ${prefix}_congestion.rpt
   estimate_parasitics -global_routing

@@ -53,4 +53,5 @@ reason = "scan flops are swapped in and chains stitched after placement"
 
 [files]
 synth = "build/are_combine/1_synth.v"
-odb   = "build/are_combine/5_place.odb"
+odb   = "build/are_combine/final/are_combine.odb"
+gds   = "build/are_combine/final/are_combine.gds"

@@ -53,4 +53,5 @@ reason = "scan flops are swapped in and chains stitched after placement"
 
 [files]
 synth = "build/are_lane/1_synth.v"
-odb   = "build/are_lane/5_place.odb"
+odb   = "build/are_lane/final/are_lane.odb"
+gds   = "build/are_lane/final/are_lane.gds"

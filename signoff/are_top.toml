@@ -23,13 +23,15 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "are_lane"
-lef  = "build/are_lane/abstract/are_lane.lef"
-lib  = { slow = "build/are_lane/abstract/are_lane_SS.lib", typical = "build/are_lane/abstract/are_lane_TT.lib", fast = "build/are_lane/abstract/are_lane_FF.lib" }
+lef  = "build/are_lane/views/are_lane.lef"
+gds  = "build/are_lane/views/are_lane.gds"
+lib  = { slow = "build/are_lane/views/are_lane_SS.lib", typical = "build/are_lane/views/are_lane_TT.lib", fast = "build/are_lane/views/are_lane_FF.lib" }
 
 [[macro]]
 name = "are_combine"
-lef  = "build/are_combine/abstract/are_combine.lef"
-lib  = { slow = "build/are_combine/abstract/are_combine_SS.lib", typical = "build/are_combine/abstract/are_combine_TT.lib", fast = "build/are_combine/abstract/are_combine_FF.lib" }
+lef  = "build/are_combine/views/are_combine.lef"
+gds  = "build/are_combine/views/are_combine.gds"
+lib  = { slow = "build/are_combine/views/are_combine_SS.lib", typical = "build/are_combine/views/are_combine_TT.lib", fast = "build/are_combine/views/are_combine_FF.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -43,4 +45,5 @@ reason = "scan flops are swapped in and chains stitched after placement"
 
 [files]
 synth = "build/are_top/1_synth.v"
-odb   = "build/are_top/5_place.odb"
+odb   = "build/are_top/final/are_top.odb"
+gds   = "build/are_top/final/are_top.gds"

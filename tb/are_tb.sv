@@ -1716,12 +1716,15 @@ module are_tb;
     error_required[9] = ERROR_FULL;
     error_allowed[9]  = ERROR_FULL;
 
-    // Stream 12: equal and lower indices
+    // Stream 12: equal and lower indices. The last lower index is read
+    // while the end marker is still held, so that it is dropped in a cycle
+    // with a pop and no read.
     gen_pair(12, 32'h30, 16'h3F80);
     gen_pair(12, 32'h31, 16'h3F80);
     gen_pair(12, 32'h31, 16'h4000);
     gen_pair(12, 32'h2F, 16'h4040);
     gen_pair(12, 32'h40, 16'h3F80);
+    gen_pair(12, 32'h3F, 16'h4080);
     gen_end(12);
     release_seq[12] = end_seq[12][0];
     flush_stage(12, 1);
@@ -1838,6 +1841,17 @@ module are_tb;
     end
     sets = '{32'hFFFF, 32'hFFFF};
     play_rounds(sets);
+
+    // Every stream repeats an index once, so that each stream's ORDER event
+    // and flag are raised at least once
+    for (int s = 0; s < 16; s++) begin
+      gen_pair(s, 32'h100 + 32'(s), 16'h3F80);
+      gen_pair(s, 32'h100 + 32'(s), 16'h4000);
+      gen_pair(s, 32'h200, 16'hBF80);
+      gen_end(s);
+    end
+    flush_all(1);
+    play_one(16'hFFFF);
   endtask
 
   function automatic void gen_bad_at(int s, logic [15:0] tag, int gate);
@@ -1879,6 +1893,12 @@ module are_tb;
         else
           gen_pair(stream, word[47:16], word[15:0]);
       end
+    end
+
+    // A missing or empty file would otherwise compare nothing and pass
+    if (sets.size() == 0 || expect_mem[0] == 128'h0) begin
+      fail($sformatf("case %s: no rounds or no expected flits in tests/cases", name));
+      return;
     end
     flush_all(chunk);
 

@@ -1,0 +1,185 @@
+# ============================================================================
+# cts_top.tcl  Top clock trunk, register trees and partition balance
+# ============================================================================
+
+source [file dirname [file normalize [info script]]]/load.tcl
+source $flow_dir/settings/place.tcl
+source $flow_dir/settings/cts.tcl
+
+read_db $out_dir/5_place.odb
+read_timing_views
+read_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer($level) \
+  -clock $clock_routing_layer_min-$max_routing_layer($level)
+set_wire_rc -clock -layer $clock_wire_layer
+foreach dir $block_dirs {
+  foreach file [glob $dir/*_clock_SS.tcl] {
+    source $file
+  }
+}
+
+set block [ord::get_db_block]
+set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set root_net [$block findNet core_clk]
+
+# Scan outputs held low in functional mode
+# Most chains end on data flops without a reset, so an ungated scan_out
+# would stay unknown after reset. Each port gets an AND with scan_en.
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+for {set index 0} {$index < 24} {incr index} {
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  set chain_net [$bterm getNet]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] scan_out_gate_$index]
+  $gate setLocation [expr {max([$box xMin], [[$block getCoreArea] xMin])}] [$box yMin]
+  $gate setPlacementStatus PLACED
+  $bterm disconnect
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $scan_enable_net
+  set port_net [odb::dbNet_create $block scan_out_gated_$index]
+  [$gate findITerm Y] connect $port_net
+  $bterm connect $port_net
+}
+
+# Partition clock pins off the tree
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $sram_master} continue
+  set iterm [$inst findITerm core_clk]
+  $iterm disconnect
+  lappend partition_pins $iterm
+}
+
+# Top register trees
+unset_case_analysis [get_ports scan_en]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load
+set_case_analysis 0 [get_ports scan_en]
+
+# Trunk to the partitions
+# One chain of repeaters from the clock pin to each partition's clock pin
+# along the south channel. Each chain starts with its own delay stage, so
+# the partitions can be balanced apart.
+proc add_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0}]
+set trunk_y [expr {[[$block getCoreArea] yMin] + $trunk_offset_um * $dbu}]
+set chains {}
+foreach iterm $partition_pins {
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set name [$inst getName]
+  set distance [expr {abs($pin_x - $port_x) / $dbu}]
+  set steps [expr {max(1, int(ceil($distance / $trunk_step_um)))}]
+  set net $root_net
+  for {set step 0} {$step <= $steps} {incr step} {
+    set x [expr {$port_x + ($pin_x - $port_x) * $step / double($steps)}]
+    set master [expr {$step == $steps ? $trunk_tap_buffer : $trunk_buffer}]
+    set buffer [add_buffer clock_trunk_${name}_$step $master $x $trunk_y $net]
+    set net [[$buffer findITerm Y] getNet]
+  }
+  $iterm connect $net
+  lappend chains [list $iterm [$block findInst clock_trunk_${name}_0]]
+  puts "trunk: $name over [format %.1f $distance] um with [expr {$steps + 1}] buffers"
+}
+
+# Balance
+# A partition's registers arrive at its pin's arrival plus its own
+# insertion. The later of the partitions and the top's registers sets the
+# target, and the earlier side gets delay buffers at the head of its chain
+# or of the top's tree.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+source /opt/signoff/sdc.tcl
+
+proc pin_arrival_ps {pin_name} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
+  return [expr {[dict get $times core_clk SS] * 1e12}]
+}
+
+proc partition_arrival_ps {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  return [expr {[pin_arrival_ps [$inst getName]/core_clk] + $::partition_insertion_ps($master,SS)}]
+}
+
+proc insert_delay {head_inst} {
+  global delay_buffer
+  set block [ord::get_db_block]
+  set input [$head_inst findITerm A]
+  set net [$input getNet]
+  set count [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clock_delay_*]]
+  lassign [$head_inst getLocation] x y
+  $input disconnect
+  set buffer [add_buffer clock_delay_$count $delay_buffer $x $y $net]
+  $input connect [[$buffer findITerm Y] getNet]
+  return $buffer
+}
+
+# The head of the top's own tree is the tree builder's root buffer.
+set top_head ""
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match clock_trunk_* [$inst getName]]} { set top_head $inst }
+}
+
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  set top_mean [mean_clock_arrival core_clk SS]
+  set arrivals [lmap chain $chains {partition_arrival_ps [lindex $chain 0]}]
+  set target [tcl::mathfunc::max $top_mean {*}$arrivals]
+  puts [format "balance %d: top %.1f ps, partitions %s ps" $round $top_mean \
+    [join [lmap value $arrivals {format %.1f $value}] " "]]
+  set changed 0
+  if {$target - $top_mean > $balance_tolerance_ps} {
+    set top_head [insert_delay $top_head]
+    set changed 1
+  }
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    if {$target - [lindex $arrivals $index] > $balance_tolerance_ps} {
+      lset chains $index 1 [insert_delay [lindex $chains $index 1]]
+      set changed 1
+    }
+  }
+  if {!$changed} break
+}
+
+set_placement_padding -global -left $place_pad_left -right $place_pad_right
+detailed_placement
+
+# Timing repair on the built tree
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cts_setup_margin_ps($level) -max_buffer_percent $max_buffer_percent \
+  -max_utilization [expr {$max_utilization($level) * 100}]
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $max_buffer_percent \
+  -max_utilization [expr {$max_utilization($level) * 100}]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+puts [format "top mean arrival %.1f ps" [mean_clock_arrival core_clk SS]]
+foreach chain $chains {
+  puts [format "%s registers at %.1f ps" [[[lindex $chain 0] getInst] getName] \
+    [partition_arrival_ps [lindex $chain 0]]]
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+write_db $out_dir/6_cts.odb

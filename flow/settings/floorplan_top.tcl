@@ -1,0 +1,69 @@
+# ============================================================================
+# floorplan_top.tcl  Top outline, pin plan and reserves
+# ============================================================================
+
+# Top partitions
+# West to east in one row at mid-height, 2.16 um apart, after a west region
+# for the register port and stream table. The lanes east of the combine are
+# mirrored so that every lane output faces it. The strip is the row's height
+# plus a 9.72 um channel above and below, 36 rows each.
+set west_region_width 20.304
+set east_region_width 10.800
+set partition_gap     2.160
+set channel_height    9.720
+set partition_row {
+  {u_lane0   are_lane    R0}
+  {u_lane1   are_lane    R0}
+  {u_combine are_combine R0}
+  {u_lane2   are_lane    MY}
+  {u_lane3   are_lane    MY}
+}
+set top_width [expr {$west_region_width + $east_region_width + 4 * $partition_gap}]
+foreach entry $partition_row {
+  set top_width [expr {$top_width + [lindex $die_size([lindex $entry 1]) 0]}]
+}
+set top_height [expr {[lindex $die_size(are_lane) 1] + 2 * $channel_height}]
+set die_size(are_top) [list [format %.3f $top_width] [format %.3f $top_height]]
+
+# Top pins
+# Streams take one 65 um tile slot each, the eight slots centred on the die,
+# 00 to 07 on the north edge and 08 to 15 on the south. Multicast ports are
+# centred on slot borders 1/2 and 5/6.
+set tile_slot_width       65.0
+set mcast_centre(0)       {north 130.0}
+set mcast_centre(1)       {north 390.0}
+set mcast_centre(2)       {south 130.0}
+set mcast_centre(3)       {south 390.0}
+set stream_pin_pitch      0.288
+set mcast_pin_pitch       0.288
+set pin_layer_top_vertical   M5
+set pin_layer_top_horizontal M4
+set register_pin_span     {46.0 84.0}
+set scan_pin_span         {4.0 40.0}
+
+# Port register boxes
+# Multicast output and credit registers stand in the channel beside the
+# combine, on the side that faces their pins, so that the ECO can move a pin
+# up to about 400 um without moving a register. Stream registers stand in
+# the channel over the lane pins that they feed.
+set mcast_box_width   20.0
+set mcast_box(0)      {north west}
+set mcast_box(1)      {north east}
+set mcast_box(2)      {south west}
+set mcast_box(3)      {south east}
+set stream_box_margin 6.0
+set mcast_fifo_margin 50.0
+
+# ECO reserve
+# The east band stays free of cells, and M6 and M7 across it are kept from
+# signal routing. An M6 corridor at mid-height joins it from the combine for
+# the 260 nets of the two moved multicast ports. West of the mcast1 pins,
+# mcast1's own 130 nets take the tracks of their base wires, which the ECO
+# removes, so the corridor holds 130 tracks there and 260 east of them. With
+# about 55 free M6 tracks in each 4.32 um strap pitch, three pitches give
+# 165 tracks and six give 330.
+set eco_band_width       10.0
+set eco_band_layers      {M6 M7}
+set eco_corridor_layer   M6
+set eco_corridor_west    12.960
+set eco_corridor_east    25.920
