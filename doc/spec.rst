@@ -466,7 +466,10 @@ Chains            Level
 
 No chain crosses between ``core_clk`` and ``reg_clk``. Chains are stitched by
 location after global placement. A scan flip-flop's output is inverted (QN),
-which the scan shift simulation allows for. Clock gates (``are_clock_gate``)
+which the scan shift simulation allows for. Every ``scan_out`` port of the top
+is the AND of its chain's last output and ``scan_en``, so it is 0 in the
+functional mode. Most chains end on data flip-flops without a reset, and an
+ungated port would stay unknown after reset. Clock gates (``are_clock_gate``)
 gate every register group of 16 bits or more that loads on an enable, with
 their test enable on ``scan_en``. SRAMs, clock gates and synchronizers each
 stand behind a wrapper (``are_sram_2p_128x64``, ``are_clock_gate``,
@@ -498,20 +501,24 @@ gives the regions, as placed in the run recorded in runs/top_place.rst.
 ==========================  =================  ==============================
 Region                      Size (um)          Contents
 ==========================  =================  ==============================
-Die                         551.664 x 90.720   6.08:1
+Die                         551.664 x 97.200   5.68:1
 West region                 20.304 wide        Register port, reset
                                                synchronizers, stream table
 Lane (each of four)         105.408 x 77.760   Partition
 Combine                     90.288 x 77.760    Partition
-North and south channels    6.480 high         Top's stream and multicast
+North and south channels    9.720 high         Top's stream and multicast
                                                port registers
 East reserve                10.800 wide        Kept free for the ECO
 ==========================  =================  ==============================
 
 The widths add up to 20.304 + 4 x 105.408 + 90.288 + 4 x 2.16 + 10.8 =
-551.664 um, and the height to 77.76 + 2 x 6.48 = 90.72 um. The plan's
+551.664 um, and the height to 77.76 + 2 x 9.72 = 97.2 um. The plan's
 530 x 88 um assumed lanes of 100 x 75 um. The placed lanes need about 5% more
-area, which the taller row absorbs. The outline is fixed at RTL freeze.
+area, which the taller row absorbs. The channels were first 6.48 um high, and
+the top's global route then overflowed in them, where the multicast FIFOs,
+the stream and multicast port registers and the lane outputs bound for the
+combine share the width (runs/top_route.rst). At 9.72 um the strip is
+5.68:1. The outline is fixed at RTL freeze.
 Utilization is the standard-cell area (taps included, fill and decap
 excluded) over the core area less macros and their halos, measured on the
 final layout. A channel without cells is at most 12 um wide at every level.
@@ -540,9 +547,14 @@ and the level-2 node sits in the middle. The output registers and pins are
 placed at the north-east corner, beside the combine-facing SRAM column of a
 lane in R0, which becomes the north-west corner of a mirrored lane.
 
-The combine keeps its two SRAMs in one central column. Its lane inputs lie on
-its north edge, lanes 0 and 1 on the west half and lanes 2 and 3 on the east
-half, with its multicast flit outputs and credits beside them. The area of
+The combine keeps its two SRAMs in one column against its east edge, with
+their pins facing west. The plan's central column split the tree's logic in
+two, and since the SRAMs block M1 to M4, only the 4 um gap between them
+crossed it. Global routing overflowed 5,923 times along the column, and with
+the column at the east edge it overflows nowhere. The combine's lane inputs
+lie on its north edge, lanes 0 and 1 on the west half and lanes 2 and 3 west
+of the SRAM column, with its multicast flit outputs and credits between
+them. The area of
 hold buffers on SRAM inputs (about 200 cells for each SRAM) is part of the
 partition estimates.
 
@@ -551,16 +563,27 @@ Top nets cross the partitions on M6 and M7, which no partition uses.
 8. Clock and Power
 ==================
 
-``core_clk`` enters at the middle of the south edge. The top's tree runs a
-trunk along the strip on M6 and M7 at double width and spacing, with taps for
-each partition's clock pin and for the top's own register groups. It balances
-the partitions' registers, by their insertion delay, against the top's. The
-plan is under 350 ps of insertion at SS and port-register arrivals within
-30 ps of the mean. SRAM clock pins are clocked about 50 ps ahead of the
-registers around them at SS, which adds that margin to the read path and
-covers most of the SRAM's 50 ps input hold. At FF the lead shrinks to about
-half, so SRAM inputs get hold buffers. ``reg_clk`` has a small tree of its own
-in the west region.
+``core_clk`` enters at the middle of the south edge. The plan is under 350 ps
+of insertion at SS and port-register arrivals within 30 ps of the mean.
+
+A partition's tree is built by the tree builder from its clock pin. Its SRAM
+clock pins are taken off the tree first, so that the builder does not give
+them a tree of their own, and each is then joined to the ungated tree net
+within 60 um whose SS arrival is nearest the registers' mean less 50 ps. This
+lead adds about 50 ps to the SRAM read path and covers most of the SRAM's
+50 ps input hold. At FF the lead shrinks to about half, so SRAM inputs get
+hold buffers.
+
+In the top, the partitions' clock pins are taken off the tree, and the tree
+builder builds the top's own register trees. A trunk of repeaters (BUFx16f
+every 60 um along the south channel, ending in a BUFx12f tap, on wires of
+double width and spacing) runs from the clock pin to each partition's clock
+pin. A partition's registers then arrive at its pin's arrival plus its own
+insertion, which its SS timing view records. Delay buffers at the head of
+each trunk chain, or of the top's own tree, bring the partitions' registers
+and the top's to within 8 ps of each other at SS, and flat timing across the
+levels holds the result. ``reg_clk`` has a small tree of its own in the west
+region.
 
 Each partition has M1 and M2 follow-pin rails and M5 straps, with its supply
 pins on M5, and a macro grid that joins the SRAMs' M4 supply pins to M5. The

@@ -5,6 +5,7 @@
 source [file dirname [file normalize [info script]]]/load.tcl
 source $flow_dir/settings/place.tcl
 source $flow_dir/settings/cts.tcl
+source $flow_dir/settings/cts_top.tcl
 
 read_db $out_dir/5_place.odb
 read_timing_views
@@ -95,10 +96,18 @@ foreach iterm $partition_pins {
   puts "trunk: $name over [format %.1f $distance] um with [expr {$steps + 1}] buffers"
 }
 
+# Trunk wires at double width and spacing
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+foreach net [$block getNets] {
+  if {[string match clock_trunk_* [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
+
 # Balance
 # A partition's registers arrive at its pin's arrival plus its own
-# insertion. The later of the partitions and the top's registers sets the
-# target, and the earlier side gets delay buffers at the head of its chain
+# insertion. The latest of the partitions and the top's registers sets the
+# target, and each earlier side gets delay buffers at the head of its chain
 # or of the top's tree.
 set ::clock_tree_built 1
 read_constraints
@@ -129,6 +138,12 @@ proc insert_delay {head_inst} {
   return $buffer
 }
 
+proc delay_count {gap} {
+  global balance_tolerance_ps delay_step_ps
+  if {$gap <= $balance_tolerance_ps} { return 0 }
+  return [expr {max(1, int(floor($gap / $delay_step_ps + 0.5)))}]
+}
+
 # The head of the top's own tree is the tree builder's root buffer.
 set top_head ""
 foreach iterm [$root_net getITerms] {
@@ -143,13 +158,19 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   set target [tcl::mathfunc::max $top_mean {*}$arrivals]
   puts [format "balance %d: top %.1f ps, partitions %s ps" $round $top_mean \
     [join [lmap value $arrivals {format %.1f $value}] " "]]
+
+  # Each side more than the tolerance early takes as many delay buffers as
+  # its gap holds, to the nearest, so that no side overtakes the target by
+  # more than half a buffer.
   set changed 0
-  if {$target - $top_mean > $balance_tolerance_ps} {
+  set count [delay_count [expr {$target - $top_mean}]]
+  for {set buffer 0} {$buffer < $count} {incr buffer} {
     set top_head [insert_delay $top_head]
     set changed 1
   }
   for {set index 0} {$index < [llength $chains]} {incr index} {
-    if {$target - [lindex $arrivals $index] > $balance_tolerance_ps} {
+    set count [delay_count [expr {$target - [lindex $arrivals $index]}]]
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
       lset chains $index 1 [insert_delay [lindex $chains $index 1]]
       set changed 1
     }

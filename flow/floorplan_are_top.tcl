@@ -124,31 +124,6 @@ for {set port 0} {$port < 4} {incr port} {
   place_in_box mcast$port [list $x0 $y0 $x1 $y1] [by_pin_position $entries]
 }
 
-# Multicast FIFOs
-# Each channel's two FIFOs are fenced over the combine. Left free, they
-# spread 250 um along the thin channel, and their write bus and read
-# multiplexers overflowed the global route there.
-foreach edge {north south} {
-  lassign $channel($edge) y0 y1
-  set region [odb::dbRegion_create $block mcast_fifo_$edge]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round(($combine_left - $mcast_fifo_margin) * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round(($combine_right + $mcast_fifo_margin) * $dbu)}] [expr {round($y1 * $dbu)}]
-  set group [odb::dbGroup_create $region mcast_fifo_$edge]
-  set members 0
-  for {set port 0} {$port < 4} {incr port} {
-    if {[lindex $mcast_box($port) 0] ne $edge} continue
-    set prefix "mcast\\\[$port\\\].u_port."
-    foreach inst [$block getInsts] {
-      if {[string first $prefix [$inst getName]] != 0} continue
-      if {[$inst getPlacementStatus] eq "FIRM"} continue
-      $group addInst $inst
-      incr members
-    }
-  }
-  puts "fenced $members multicast FIFO cells over the combine, $edge"
-}
-
 # Stream registers
 # Each lane input's flit, valid and credit registers, over its lane pins
 foreach entry $partition_row {

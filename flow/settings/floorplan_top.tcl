@@ -52,7 +52,6 @@ set mcast_box(1)      {north east}
 set mcast_box(2)      {south west}
 set mcast_box(3)      {south east}
 set stream_box_margin 6.0
-set mcast_fifo_margin 50.0
 
 # ECO reserve
 # The east band stays free of cells, and M6 and M7 across it are kept from

@@ -7,7 +7,6 @@
 # detailed router finds room near the cells.
 set route_adjustment(are_lane)    {M2 0.5 M3 0.3 M4-M5 0.15}
 set route_adjustment(are_combine) {M2 0.35 M3 0.2 M4-M5 0.1}
-set route_adjustment(are_top)     {M2 0.5 M3 0.3 M4-M7 0.15}
 set congestion_iterations         30
 
 # Repair margin on the global route
@@ -27,3 +26,8 @@ set droute_end_iteration 64
 
 # Cells left out of the final netlist
 set physical_only_cells {TAPCELL* FILLER* DECAP*}
+
+# The top's own values
+if {[info exists level] && $level eq "are_top"} {
+  source [file join [file dirname [info script]] grt_top.tcl]
+}
