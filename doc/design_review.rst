@@ -5,9 +5,9 @@ Daruma-ARE Design Review Findings
 1. Findings
 ===========
 
-The plan was reviewed before any design work by reviewers who had no part in
-it, against the requirements alone. A second reading of the plan and the
-requirements added cases S1 to S6. The table gives each finding that held for
+Findings R1 to R11 are those of the plan's design review, which read the
+plan against the requirements before any design work. A second reading of the plan and
+the requirements added cases S1 to S6. The table gives each finding that held for
 the plan, with its failing case, severity, the fix now in the specification
 and the test or run that covers it. Bench runs are those of the top-level
 testbench (``+test=NAME``).
@@ -30,8 +30,9 @@ testbench (``+test=NAME``).
        registers. About 445 ps (base) and 350 ps (ECO) remain after skew and
        OCV. Base port paths are held under 250 ps, moved multicast paths
        under 300 ps.
-     - Timing checks of ``are_top`` and ``are_top_eco``; early placement of
-       the top with the ECO pin positions
+     - Timing checks of ``are_top`` and ``are_top_eco``; the ECO trial
+       placement and global route of the top with ``mcast0`` and ``mcast1``
+       on the east edge (runs/eco_trial.rst)
    * - R2
      - Tiles released one cycle before the lane ingress send tag 0, the lane
        drops it and the tree stops.

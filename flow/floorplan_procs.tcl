@@ -238,7 +238,11 @@ proc port_registers {net direction} {
     set gate [net_driver $clock_net]
     if {$gate ne "" && [is_sequential $gate]} { lappend found $gate }
   }
-  return [lsort -unique $found]
+  # Sorted by name: sorting the handles would order a register and its
+  # gate differently from one session to the next.
+  set unique [dict create]
+  foreach inst $found { dict set unique [$inst getName] $inst }
+  return [lmap name [lsort [dict keys $unique]] {dict get $unique $name}]
 }
 
 # Pre-placed cells

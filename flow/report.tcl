@@ -6,10 +6,23 @@ source [file dirname [file normalize [info script]]]/load.tcl
 source $flow_dir/settings/floorplan.tcl
 
 set stage $::env(STAGE)
-read_db $out_dir/$stage.odb
+if {$stage eq "final"} {
+  read_db $out_dir/final/$level.odb
+} else {
+  read_db $out_dir/$stage.odb
+}
 read_timing_views
 suppress_message STA 1212
+
+# Clocks are propagated once the tree is built.
+set tree_built [expr {$stage eq "final" || [string index $stage 0] >= 6}]
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
 read_constraints
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer($level) \
   -clock $clock_routing_layer_min-$max_routing_layer($level)
 set prefix $out_dir/reports/${stage}
@@ -27,6 +40,9 @@ if {$parasitics eq "global_route"} {
   global_route -allow_congestion -congestion_iterations 10 -verbose \
     -congestion_report_file ${prefix}_congestion.rpt
   estimate_parasitics -global_routing
+} elseif {$parasitics eq "spef"} {
+  set prefix ${prefix}_spef
+  read_spef $out_dir/final/$level.spef
 } else {
   estimate_parasitics -placement
 }

@@ -15,13 +15,18 @@ set m5_strap_pitch      5.400
 set m5_strap_offset     1.500
 
 # Top grid: M6 and M7 straps over the strip
+# M7 takes four times the straps of the first grid, which read 9.7% of
+# static drop from point bumps at placement, and keeps half its tracks for
+# signals, of which the top uses about 7%. M6 is the only horizontal signal
+# layer over the partitions, so it keeps its pitch, with a pair centred on
+# the partitions' mid-height.
 set m6_strap_width      0.288
 set m6_strap_spacing    0.096
 set m6_strap_pitch      4.320
-set m6_strap_offset     1.504
+set m6_strap_offset     0.594
 set m7_strap_width      0.544
 set m7_strap_spacing    0.192
-set m7_strap_pitch      10.800
+set m7_strap_pitch      2.700
 set m7_strap_offset     2.000
 
 # pdngen's default V6 array breaks the deck's cut spacing.
