@@ -530,7 +530,33 @@ multicast FIFOs and output registers sit beside the combine, so that a
 multicast pin can move anywhere within about 400 um of them without moving a
 register.
 
-7.2 Partitions
+7.2 Outline from the final cell area
+------------------------------------
+
+The outline that the utilization targets give is derived from each
+partition's final layout (runs/route_first_pass.rst, commit of the README's
+figures). Utilization counts standard cells and taps over the core less the
+SRAMs and their halos, and the core keeps its height of 73.44 um, so only
+the width follows the area. Widths round up to the 0.432 um step, and each
+die adds the 1.08 um core margin at both ends.
+
+=============  ==============  ======  ============  ============  ==================
+Level          Cells and taps  Target  Core (um2)    Core width    Die (um)
+               (um2)                   incl. SRAMs   (um)
+=============  ==============  ======  ============  ============  ==================
+are_lane       3,537.4         52%     8,172.1       111.276       113.616 x 77.760
+are_combine    3,373.6         54%     6,932.1       94.392        96.768 x 77.760
+=============  ==============  ======  ============  ============  ==================
+
+The SRAMs and their halos take 1,369.4 um2 of a lane's core and 684.7 um2 of
+the combine's. The top then measures 20.304 + 4 x 113.616 + 96.768 +
+4 x 2.16 + 10.8 = 590.976 um by 97.2 um (6.08:1, 57,443 um2), against
+551.664 x 97.2 um (5.68:1) in the first pass. The areas include the 4,170
+(lane) and 3,567 (combine) hold buffers that the clock trees' skew called
+for. A tree with the gated branches balanced needs fewer, so this outline is
+an upper bound until the trees are rebuilt.
+
+7.3 Partitions
 --------------
 
 Partition pins lie on the north and south edges only, on M5, which leaves the

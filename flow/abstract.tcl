@@ -23,14 +23,17 @@ if {$view eq "LEF"} {
   read_timing_views [list $view]
   set ::timing_view 1
   set routed [info exists ::env(ABSTRACT_SPEF)]
-  if {$routed} {
+  set tree_built [expr {$routed || [info exists ::env(TREE_BUILT)]}]
+  if {$tree_built} {
     set ::clock_tree_built 1
   }
   read_sdc $::env(SDC)
   set_routing_layers -signal $min_routing_layer-$max_routing_layer($level) \
     -clock $clock_routing_layer_min-$max_routing_layer($level)
-  if {$routed} {
+  if {$tree_built} {
     set_propagated_clock [all_clocks]
+  }
+  if {$routed} {
     read_spef $::env(ABSTRACT_SPEF)
   } else {
     estimate_parasitics -placement

@@ -96,6 +96,15 @@ foreach iterm $partition_pins {
   puts "trunk: $name over [format %.1f $distance] um with [expr {$steps + 1}] buffers"
 }
 
+# Trunk buffers legal and fixed
+# Legalizing after the balance moved trunk buffers in the crowded channel
+# and delayed whole partitions by up to 90 ps, so they are fixed first.
+set_placement_padding -global -left $place_pad_left -right $place_pad_right
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clock_trunk_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+
 # Trunk wires at double width and spacing
 create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
 foreach net [$block getNets] {
@@ -141,7 +150,7 @@ proc insert_delay {head_inst} {
 proc delay_count {gap} {
   global balance_tolerance_ps delay_step_ps
   if {$gap <= $balance_tolerance_ps} { return 0 }
-  return [expr {max(1, int(floor($gap / $delay_step_ps + 0.5)))}]
+  return [expr {int(floor($gap / $delay_step_ps))}]
 }
 
 # The head of the top's own tree is the tree builder's root buffer.
@@ -159,9 +168,9 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   puts [format "balance %d: top %.1f ps, partitions %s ps" $round $top_mean \
     [join [lmap value $arrivals {format %.1f $value}] " "]]
 
-  # Each side more than the tolerance early takes as many delay buffers as
-  # its gap holds, to the nearest, so that no side overtakes the target by
-  # more than half a buffer.
+  # Each side more than the tolerance early takes as many whole delay
+  # buffers as its gap holds, so that no side overtakes the latest one and
+  # the target stays put.
   set changed 0
   set count [delay_count [expr {$target - $top_mean}]]
   for {set buffer 0} {$buffer < $count} {incr buffer} {
@@ -178,8 +187,13 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   if {!$changed} break
 }
 
-set_placement_padding -global -left $place_pad_left -right $place_pad_right
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clock_delay_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+estimate_parasitics -placement
+puts [format "balanced: top %.1f ps, partitions %s ps" [mean_clock_arrival core_clk SS] \
+  [join [lmap chain $chains {format %.1f [partition_arrival_ps [lindex $chain 0]]}] " "]]
 
 # Timing repair on the built tree
 read_constraints
@@ -187,7 +201,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin_ps($level) -max_buffer_percent $max_buffer_percent \
   -max_utilization [expr {$max_utilization($level) * 100}]
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $max_buffer_percent \
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent \
   -max_utilization [expr {$max_utilization($level) * 100}]
 detailed_placement
 optimize_mirroring

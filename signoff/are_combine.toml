@@ -51,6 +51,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
 
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["flit_body[2]", "flit_body[3]", "flit_body[12]", "flit_body[13]", "flit_body[14]"]
+reason = "multicast flit bits [19:18] and [30:28] are reserved and always 0 (body bit n is flit bit n + 16)"
+
 [files]
 synth = "build/are_combine/1_synth.v"
 odb   = "build/are_combine/final/are_combine.odb"

@@ -43,6 +43,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
 
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["mcast*_flit[18]", "mcast*_flit[19]", "mcast*_flit[28]", "mcast*_flit[29]", "mcast*_flit[30]"]
+reason = "multicast flit bits [19:18] and [30:28] are reserved and always 0"
+
 [files]
 synth = "build/are_top/1_synth.v"
 odb   = "build/are_top/final/are_top.odb"

@@ -5,3 +5,8 @@
 # Delay of one BUFx2 delay buffer at the head of a chain at SS, with its
 # short wire, as the balance rounds read it
 set delay_step_ps 16.0
+
+# Hold repair after the tree
+# The top's scan chains run between register groups that the trunk and the
+# tree clock apart, and the first hold repair stopped at 20% more buffers.
+set hold_buffer_percent 60
