@@ -20,3 +20,6 @@ top_port_fences,are_top,5_1_global,,,,not routed,not routed,,,top_ports.rst
 top_repair_then_legalize,are_top,5_place,-1.2,-1.2,1.9,not routed,not routed,2818,16934,top_ports.rst
 top_ports_placed,are_top,5_place,0,0,1.9,not routed,not routed,2819,16934,top_ports.rst
 top_ports_global_route,are_top,5_place,-263.7,-7122.4,2.1,1512,not routed,2819,16934,top_ports.rst
+combine_grt_center_sram,are_combine,7_grt,,,,5923,,,,route_first_pass.rst
+lane_final,are_lane,final,13.8,0,4.1,0,0,3509,25945,route_first_pass.rst
+combine_final,are_combine,final,5.1,0,-20.0,0,0,3346,22675,route_first_pass.rst

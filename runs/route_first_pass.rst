@@ -1,0 +1,98 @@
+=============================
+First route of the partitions
+=============================
+
+The lane and the combine were taken from placement through the clock tree,
+global route with repair, detailed route, the final database and GDS, and
+then through a full ``signoff run`` each. Stages are those of
+flow/Makefile.flow at four threads. Figures are at SS for setup and FF for
+hold, on the SPEF that each final database gives, unless a line says
+otherwise.
+
+1. Clock trees
+==============
+
+The tree builder gave each partition a register tree from its clock pin.
+The SRAM clock pins were first taken off the net and then joined to the
+ungated tree net, within 60 um, whose SS arrival was nearest the registers'
+mean less 50 ps::
+
+    SRAM clock: register mean 204.7 ps, 112 tree nets
+    SRAM clock: g_input\[0\].u_buffer.u_macro/wclk on clknet_2_1_0_core_clk_regs, driver arrival 144.9 ps
+
+A first run took candidate nets from the whole tree and hung two lane SRAMs
+on a gated branch (``entry_clock``), which would have clocked them only when
+that FIFO entry loads. Candidates are now the nets reached from the clock
+port through buffers alone.
+
+Hold repair after the tree was large in both partitions: 3,975 buffers for
+1,583 endpoints in the lane and 3,409 for 1,931 in the combine, and 195 and
+158 more after global route. Registers behind clock gates arrive well after
+the mean. In the combine a lane-input pair register is clocked 130 ps after
+the mean at FF, so its input path from the port, which counts from the
+mean, needs seven hold buffers and still misses::
+
+    96.9   96.9   clock network delay (propagated)
+     0.0   96.9 v input external delay
+    ...
+     3.1  216.6 v g_lane[1].pair[40]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+   226.9  226.9   clock network delay (propagated)
+                 -25.6   slack (VIOLATED)
+
+2. Routing
+==========
+
+The lane routed with no global-route overflow. The combine first
+overflowed 5,923 times, all of it in a column 10 um wide in its middle (overflow
+by 10 um column and 10 um row, north at the top)::
+
+    70    0    0    0    0  415    0    0    0    0    0
+    40    0    0    0    0  698    0    0    0    0    0
+     0    0    0    0    0  602    0    0    0    0    0
+
+That was the central SRAM column. The SRAMs block M1 to M4, and only the
+4 um gap between them crossed it, so the tree's west and east halves were
+joined through it. The column moved to the east edge and the east lane
+inputs moved clear of it, after which the global route had no overflow.
+
+The table gives the detailed router's markers after each iteration.
+
+==========  =====  ===  ===  ==  =  =  =
+Partition   0      1    2    3   4  5  6
+==========  =====  ===  ===  ==  =  =  =
+are_lane    6,478  602  380  12  1  0
+are_combine 6,639  717  522  9   2  2  0
+==========  =====  ===  ===  ==  =  =  =
+
+3. Sign-off
+===========
+
+The table gives the ``signoff run`` verdicts and main figures (run with
+``--record``, runs/signoff.csv).
+
+=========================  ===============  ===============
+Item                       are_lane         are_combine
+=========================  ===============  ===============
+Setup slack                +13.8 ps         +5.1 ps
+Hold slack                 +4.1 ps          -20.0 ps (18)
+Clock latency at SS        202 ps           194 ps
+Port-register skew         69 ps            128 ps
+Placed cells               25,945           22,675
+Utilization (plan's)       56.9%            58.3%
+Power at SS                40.7 mW          24.5 mW
+IR drop                    0.57%            0.45%
+DRC, LVS, routing          pass             pass
+Failed checks              clocks           structure, slack, clocks,
+                                            electrical
+=========================  ===============  ===============
+
+The combine's structure failure was the reserved multicast flit bits,
+constant 0 by the specification, which its configuration now lists. Its
+electrical failure is three pins over 0.32 ns of slew at SS, the worst on
+a leaf clock buffer whose net also carries the four SRAM clock pins.
+
+4. Not checked here
+===================
+
+The top's route, flat timing across the levels, and the reset and scan
+simulations on the final netlists come with the top's first route.

@@ -9,66 +9,84 @@ and multicasts the result on four credit-based ports, at one merged pair per
 core cycle. The engine is built in ASAP7 at 1.0667 GHz (0.9375 ns) in three
 hardened levels: `are_lane` (placed four times), `are_combine` and `are_top`.
 
-![Placed top level](runs/are_top_place.png)
+![Routed lane](runs/are_lane_final.png)
 
 ## Status
 
-Figures are from commit 5532aa2 (RTL, constraints and flow through placement)
-and from the testbench runs named in the table. The design is not signed off:
-clock trees, routing, GDS and the full `signoff` run are not built yet, and
-signoff/pending lists the known misses with their figures.
+Figures are from commit 3d6c9d5 and the runs named in the table: the lane
+and the combine are routed to GDS and have had a full `signoff` run each, and
+the top is being routed in its first pass. Nothing is signed off. Every
+level fails `signoff` on the items that signoff/pending lists, so a run with
+the pending list reads SIGNOFF OPEN at best.
 
-The table gives the requirements' targets against what has been measured so
-far. Timing is after placement at SS (0.63 V, 100 C) with 5% OCV, 10% on the
-SRAM, the 28 ps uncertainty, scan flops and clock gates in, but ideal clocks
-and placement parasitics, so every timing figure is an estimate until the
-routed sign-off run.
+The table gives the requirements' targets against what has been measured.
+Timing is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV,
+10% on the SRAM, the 28 ps setup and 10 ps hold uncertainty, propagated
+clocks and extracted parasitics, from the `signoff` runs of the lane and the
+combine.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 0.9375 ns | lane +30 ps, combine +30 ps, top +18 ps worst slack | placement, runs/partition_place.rst, runs/top_place.rst |
-| Hold at SS and FF | met, 10 ps uncertainty | not judged before the clock tree | |
+| Core clock, setup at SS | 0.9375 ns | lane +13.8 ps, combine +5.1 ps | `signoff run`, both modes |
+| Hold at SS, TT and FF | met | lane +4.1 ps; combine -20.0 ps on 18 paths into late-clocked registers | `signoff run` |
+| Port-register skew | 5% of the period (46.9 ps) | lane 69 ps, combine 128 ps (gated branches) | `signoff run`, clocks |
 | Throughput | 1.0 pair per cycle | 1.0000 | bench run `workload` |
-| Credit return | at most 6 cycles from the read | 1 cycle by design (lane credit register on the read edge, one top register); 7 cycles from flit on the pins to its credit | spec 9.4, bench run `smallest` |
-| Stream and multicast paths | 375 ps budget, plan under 250 ps | 235 ps worst (multicast out), 226 ps (stream credit) | placement, runs/top_place.rst |
-| Register port | 45% of 5 ns each way | 249 ps in, 490 ps out | placement |
-| SLVT share | at most 35% | lane 21.4%, combine 14.2%, top 5.8% | placement |
-| Utilization | lane 52%, combine 54% | lane 50.3%, combine 52.3% before the clock tree | placement |
-| Plain channels | at most 12 um | held by the floorplan check | `make floorplan-check` |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | not measured | |
-| Routing layers | partitions to M5, top to M7 | set in the flow, not routed yet | flow/settings/route.tcl |
-| Size | lane 21,000, combine 18,000, top 13,000 | 21,343, 18,511, 16,934 placed | runs/queue_depths.rst |
-| Outline | strip of about 6:1 | 551.664 x 90.720 um (6.08:1) | spec section 7 |
-| Sign-off | SIGNOFF PASS at every level | lock, design, bench and mutants pass at every level; `--early` passes; no full run yet | `make ci` |
-
+| Credit return | at most 6 cycles from the read | 1 cycle by design; 7 cycles from flit on the pins to its credit | spec 9.4, bench run `smallest` |
+| Coverage | 90% of lines and branches | 100% (545 of 545 lines, 249 of 249 branches) | `signoff --only coverage`, in CI |
+| Stream and multicast paths | 375 ps budget, plan under 250 ps | 235 ps worst at placement; not yet timed on the routed top | runs/top_place.rst |
+| ECO paths (R1) | about 350 ps | mcast0 369.7 ps, mcast1 358.4 ps out; credits 326.6 and 256.2 ps (global route, estimates) | runs/eco_trial.rst |
+| SLVT share | at most 35% | lane 17.7%, combine 12.0% | final layouts, `make report-LEVEL` |
+| Utilization | lane 52%, combine 54% | lane 56.9%, combine 58.3% | final layouts |
+| Plain channels | at most 12 um | 2.16 um between partitions, 10.26 um east reserve | `make utilization` at placement |
+| Static IR drop | partition 1.0%, top 2.0% | lane 0.57%, combine 0.45%; top about 5.4% at placement | `signoff run`; checks/ir_drop.tcl |
+| Power at SS | | lane 40.7 mW (35.5 in its SRAMs), combine 24.5 mW | `signoff run`, bench workload on the final netlist |
+| DRC, LVS, routing | clean | lane and combine pass | `signoff run` |
+| Routing layers | partitions to M5, top to M7 | partitions M2 to M5 | `signoff run`, routing |
+| Size | lane 21,000, combine 18,000, top 13,000 | 25,945 and 22,675 placed cells (with hold buffers) | `signoff run` |
+| Outline | strip of about 6:1 | 551.664 x 97.2 um (5.68:1) in this pass; 590.976 x 97.2 um (6.08:1) from the final cell area | spec 7.1 and 7.2 |
+| Sign-off | SIGNOFF PASS at every level | lane fails only port skew; combine fails port skew, 18 hold paths and 3 slews | `make signoff` |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table, the two Murphi
 models (`make model`), the reference model, the RTL of every level at full
-size, the testbench (ten runs, passing at every level, with mutants caught
-above the bars), the constraints by mode, and the flow through synthesis, scan
-replacement, floorplan, power grid, placement and scan stitching at every
-level, with timing met at placement.
+size, the testbench (ten runs, passing at every level, every RTL line and
+branch reached, mutants above the bars), the constraints by mode, and the
+flow through synthesis, scan, floorplan, power grid, placement, clock tree,
+global and detailed route, final database, GDS and hand-off views (LEF,
+Liberty per corner, netlist, SPEF, SDC) for the lane and the combine. Both
+route with no router violation and pass DRC, LVS, routing, power, IR drop,
+gate-level simulation and equivalence in `signoff`. The ECO trial has
+measured the moved multicast paths.
 
 Open:
 
-- Clock trees, routing, GDS, the hand-off views and a full `signoff` run.
-  Nothing is signed off.
-- A trial global route of the top overflows (1,512 overflows, mostly
-  horizontal over lanes 1 and 2 and beside the combine) and reads -263.7 ps
-  of setup slack, with the multicast outputs at up to 357 ps and the stream
-  credits at 279 ps against the plan's 250 ps (runs/top_ports.rst). The
-  placement figures above do not hold after routing yet.
+- The top is in its first route. Its global route overflows in the north
+  and south channels, where the multicast FIFOs spread along the channel
+  beside the port registers and the lane outputs bound for the combine. The
+  fix is an RTL change for the next pass: the four FIFOs store the same
+  flits, so moving them into the combine, or one store for each channel's
+  pair of ports, takes most of those cells out of the channels.
+- The top's static drop from point bumps on a 50 um grid per rail reads
+  about 5.4% at placement against its 2.0% share, even with M7 straps at a
+  2.7 um pitch; with solid M6 and M7 it reads 2.2%. The supply model, the
+  share or the supply layers must change (signoff/pending).
+- The top's clock tree reaches about 490 ps of insertion at SS against the
+  plan's 350 ps, because the tree builder balances its gated branches with
+  delay buffers and the partitions are brought to the top's registers.
+- In the partitions, registers behind clock gates arrive up to 130 ps after
+  the mean, which fails port skew in both and hold on 18 input paths of the
+  combine, and calls for about 4,000 hold buffers in each, so both exceed
+  their utilization targets. The gates of port registers need re-hanging
+  earlier on the tree.
+- Flat timing across the hierarchy, the four-state reset simulation and the
+  scan flush are written (checks/) and seen to fail on their bad inputs, but
+  have run on the placed netlists only (the reset run found the ungated scan
+  outputs, now gated in the top); they wait for the routed top.
 - The register port (490 ps out) and the scan ports (409 ps out, 321 ps in)
-  exceed 250 ps at placement. They are within their own budgets (2.25 ns and
-  50% of the period), but not within the 250 ps that the stream and multicast
-  paths keep.
-- Coverage, gate-level simulation, equivalence, crossings, power and IR drop
-  have not been run.
-- The top's IR-drop analysis with each partition loaded by its own power is
-  specified but not built.
-- The ECO revision (`are_top_eco`) is not started.
+  exceed 250 ps at placement, though within their own budgets.
+- The ECO revision (`are_top_eco`) is not started; the trial misses the
+  moved output paths by 19.7 and 8.4 ps.
 - Three mutants survive that no port of `are_top` can show: a flushed sum
   leaving a lane level-2 node as a zero with a stray fraction bit, which every
   later adder and the final rounding treat as zero; an inverted clock on one
@@ -79,7 +97,6 @@ Open:
   cycle from the ports, so the same-cycle collision rows of the interface are
   not tested directly, and counter and tag wraps at 2^32 and 2^16 are not
   reached.
-
 
 ## Layout of the repository
 
@@ -93,6 +110,7 @@ Open:
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
 | `designs/`, `signoff/` | Design descriptions and sign-off configurations |
 | `tests/` | Floorplan check and the project's own test inputs |
+| `checks/` | The project's own checks: flat timing, utilization, SLVT share, clock tree, IR drop, reset and scan simulations |
 | `doc/` | Specification, interface, integration notes, review, models |
 | `runs/` | Run table, run records and layout pictures |
 
@@ -108,6 +126,10 @@ also needs Rumur (Debian package `rumur`, `make model-deps`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff` lock, design and bench checks of every level, the lane through placement, `signoff --early` on every level and the floorplan check |
-| `make place-are_lane` (and `are_combine`, `are_top`) | Flow of one level through placement |
+| `make ci` | The test command: `signoff` lock, design, bench, coverage and mutant checks of every level, the lane through placement, `signoff --early` on every level and the floorplan check |
+| `make views-are_lane` (and `are_combine`, `are_top`) | Flow of one level to its GDS and hand-off views in build/LEVEL/views |
+| `make place-are_lane` (and `cts-`, `grt-`, `route-`, `final-`, `gds-`) | Flow of one level through that stage |
+| `make signoff` | Every level from a clean checkout to its views, `signoff run` of each level, and the project's own checks with their expected failures (outside CI) |
+| `make layout-checks`, `make reset-sim`, `make scan-sim` | The project's own checks on the final layouts (`LAYOUT_CHECK_STAGE=place` or `SIM_STAGE=place` for the placed ones) |
+| `make eco-trial` | The top placed and globally routed with `mcast0` and `mcast1` on the east edge |
 | `make model` | Murphi models (outside CI) |
