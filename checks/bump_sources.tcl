@@ -92,7 +92,7 @@ set toml {}
 lappend toml "# ============================================================================"
 lappend toml "# are_top.power.toml  Bump feed points of the top, generated"
 lappend toml "# ============================================================================"
-lappend toml "# Written by checks/bump_sources.tcl from the top database. Do not edit."
+lappend toml "# Written by checks/bump_sources.tcl (make bump-sources) from the top database. Do not edit."
 lappend toml "# $bump_pitch um grid per rail, VSS columns offset by $half um."
 lappend toml ""
 lappend toml "\[power\]"

@@ -1,4 +1,4 @@
-include = ["signoff/are_top.limits.toml", "signoff/are_top_base.limits.toml"]
+include = ["signoff/are_top.limits.toml", "signoff/are_top_base.limits.toml", "signoff/are_top.power.toml"]
 design  = "designs/are_top.json"
 
 # ----------------------------------------------------------------------------
