@@ -7,9 +7,24 @@ Daruma-ARE Integration Notes
 
 Eight engines sit on the die, one for each tile column. Each is a strip of
 about 6:1 between two tile rows, which face its long north and south edges.
-The engine is delivered as one hardened block (``are_top``) with its GDS, LEF
-abstract, Liberty timing models for the slow and fast corners, netlist, SPEF
-and SDC.
+The engine is delivered as one hardened block (``are_top``). ``make
+views-are_top`` writes its hand-off views into build/are_top/views, and
+each partition's into its own build folder. The table lists them.
+
+========================  =====================================================
+File                      Contents
+========================  =====================================================
+are_top.gds               Layout, with the partitions' and cells' layouts
+are_top.lef               Abstract, pins on M4 and M5, every used layer blocked
+are_top_SS.lib, _FF, _TT  Timing model of each corner, each written in a
+                          session of its own from an SDC without driving cells
+are_top_clock_SS.tcl      Mean clock insertion of the registers at each corner
+(and _FF, _TT)
+are_top.v                 Netlist, without fill, decap and taps
+are_top.spef              Extracted parasitics (ASAP7 has one RC set)
+are_top.func.sdc,         Constraints of the functional and shift modes
+are_top.shift.sdc
+========================  =====================================================
 
 2. Clock Entry
 ==============
@@ -42,9 +57,12 @@ Each reset must be held low for at least three ``reg_clk`` periods.
 =============
 
 The engine is fed from the die's bumps. The top's analysis models each bump
-as one source point on its M7 straps, with each rail's bumps on a 50 um grid.
-The 3% static drop is shared as 1.0% inside a partition and 2.0% in the top,
-with 3 mW for each SRAM.
+as one source point on its M7 straps, with each rail's bumps on a 50 um grid
+(signoff/are_top.power.toml). The 3% static drop is shared as 1.0% inside a
+partition and 2.0% in the top, with 3 mW for each SRAM. The top's M6 and M7
+straps do not reach the 2.0% from point bumps (runs/route_first_pass.rst and
+the README), so the die's bump plan and the engine's grid must be settled
+together.
 
 5. Pin Plan
 ===========
