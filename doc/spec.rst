@@ -602,9 +602,11 @@ hold buffers.
 
 In the top, the partitions' clock pins are taken off the tree, and the tree
 builder builds the top's own register trees. A trunk of repeaters (BUFx16f
-every 60 um along the south channel, ending in a BUFx12f tap, on wires of
-double width and spacing) runs from the clock pin to each partition's clock
-pin. A partition's registers then arrive at its pin's arrival plus its own
+every 60 um along the south channel, ending in a BUFx12f tap) runs from the
+clock pin to each partition's clock pin. Its wires are planned at double
+width and spacing, but the first route of the top, which overflows in its
+channels, takes them on default rules, because the global router otherwise
+drops the wide rules one net at a time with thirty more passes each. A partition's registers then arrive at its pin's arrival plus its own
 insertion, which its SS timing view records. Delay buffers at the head of
 each trunk chain, or of the top's own tree, bring the partitions' registers
 and the top's to within 8 ps of each other at SS, and flat timing across the

@@ -18,9 +18,16 @@ foreach {layers adjustment} $route_adjustment($level) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
+# Clock wires on default rules where the level's settings say so
+if {!$clock_ndr} {
+  foreach net [[ord::get_db_block] getNets] {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Global route
 pin_access
-global_route -congestion_iterations $congestion_iterations -verbose \
+global_route -congestion_iterations $congestion_iterations {*}$global_route_options -verbose \
   -congestion_report_file $out_dir/reports/7_grt_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -33,7 +40,8 @@ repair_design -max_utilization [expr {$max_utilization($level) * 100}]
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/reports/7_grt_congestion_design.rpt
+global_route -end_incremental {*}$global_route_options \
+  -congestion_report_file $out_dir/reports/7_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt_setup_margin_ps -max_buffer_percent $max_buffer_percent \
@@ -42,7 +50,8 @@ repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $max_buffer
   -max_utilization [expr {$max_utilization($level) * 100}]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/reports/7_grt_congestion_timing.rpt
+global_route -end_incremental {*}$global_route_options \
+  -congestion_report_file $out_dir/reports/7_grt_congestion_timing.rpt
 
 # Filler and decap go in ahead of detailed routing, which then routes
 # around their shapes.

@@ -8,6 +8,8 @@
 set route_adjustment(are_lane)    {M2 0.5 M3 0.3 M4-M5 0.15}
 set route_adjustment(are_combine) {M2 0.35 M3 0.2 M4-M5 0.1}
 set congestion_iterations         30
+set global_route_options          {}
+set clock_ndr                     1
 
 # Repair margin on the global route
 set grt_setup_margin_ps 5

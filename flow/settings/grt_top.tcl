@@ -6,6 +6,15 @@
 # M5 to M7 carry no cell pins in the top, so they keep every track.
 set route_adjustment(are_top) {M2 0.3 M3 0.15 M4 0.1 M5-M7 0.0}
 
+# Overflow in the first pass
+# The top's channels overflow whatever the router does, so its global route
+# stops after ten passes and goes on with the overflow. Under congestion the
+# router also drops the clock wires' wide rules one net at a time, with
+# thirty more passes each, so the top's clock nets route on default rules.
+set congestion_iterations 10
+set global_route_options  {-allow_congestion}
+set clock_ndr             0
+
 # Detailed route
 # The first pass routes the top with its known global-route overflow, so
 # the router stops after a bounded number of iterations and the remaining
