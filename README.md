@@ -13,11 +13,14 @@ hardened levels: `are_lane` (placed four times), `are_combine` and `are_top`.
 
 ## Status
 
-Figures are from commit 3d6c9d5 and the runs named in the table: the lane
+Figures are from commit 3d6c9d5 (the partitions' layouts; their sign-off
+was read again at commit 9961f3e with the pending list) and the runs named
+in the table: the lane
 and the combine are routed to GDS and have had a full `signoff` run each, and
-the top is being routed in its first pass. Nothing is signed off. Every
-level fails `signoff` on the items that signoff/pending lists, so a run with
-the pending list reads SIGNOFF OPEN at best.
+the top is being routed in its first pass. Nothing is signed off: the lane
+reads SIGNOFF OPEN (open: clocks) and the combine SIGNOFF OPEN (open: slack,
+clocks, electrical), every failing item standing in signoff/pending with
+its figure.
 
 The table gives the requirements' targets against what has been measured.
 Timing is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV,
@@ -44,7 +47,7 @@ combine.
 | Routing layers | partitions to M5, top to M7 | partitions M2 to M5 | `signoff run`, routing |
 | Size | lane 21,000, combine 18,000, top 13,000 | 25,945 and 22,675 placed cells (with hold buffers) | `signoff run` |
 | Outline | strip of about 6:1 | 551.664 x 97.2 um (5.68:1) in this pass; 590.976 x 97.2 um (6.08:1) from the final cell area | spec 7.1 and 7.2 |
-| Sign-off | SIGNOFF PASS at every level | lane fails only port skew; combine fails port skew, 18 hold paths and 3 slews | `make signoff` |
+| Sign-off | SIGNOFF PASS at every level | lane OPEN (port skew); combine OPEN (port skew, 18 hold paths, 3 slews); top not yet routed | `signoff run`, signoff/pending |
 
 ## What is closed and what is open
 
