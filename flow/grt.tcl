@@ -46,8 +46,10 @@ global_route -end_incremental {*}$global_route_options \
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt_setup_margin_ps -max_buffer_percent $max_buffer_percent \
   -max_utilization [expr {$max_utilization($level) * 100}]
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $max_buffer_percent \
-  -max_utilization [expr {$max_utilization($level) * 100}]
+if {$grt_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $max_buffer_percent \
+    -max_utilization [expr {$max_utilization($level) * 100}]
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$global_route_options \

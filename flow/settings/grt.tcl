@@ -11,8 +11,9 @@ set congestion_iterations         30
 set global_route_options          {}
 set clock_ndr                     1
 
-# Repair margin on the global route
+# Repair on the global route
 set grt_setup_margin_ps 5
+set grt_hold_repair     1
 
 # Filler and decap
 # Each threshold flavour has its own implant, so each gets its own fillers.

@@ -15,6 +15,11 @@ set congestion_iterations 10
 set global_route_options  {-allow_congestion}
 set clock_ndr             0
 
+# Hold repair on the overflowing global route ran single-threaded for over
+# 40 minutes without finishing its first pass over 1,237 endpoints, so the
+# first pass leaves hold to the sign-off report and a later ECO.
+set grt_hold_repair 0
+
 # Detailed route
 # The first pass routes the top with its known global-route overflow, so
 # the router stops after a bounded number of iterations and the remaining

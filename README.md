@@ -69,7 +69,10 @@ Open:
   beside the port registers and the lane outputs bound for the combine. The
   fix is an RTL change for the next pass: the four FIFOs store the same
   flits, so moving them into the combine, or one store for each channel's
-  pair of ports, takes most of those cells out of the channels.
+  pair of ports, takes most of those cells out of the channels. The
+  first route of the top goes on with the overflow, a bounded number of
+  router iterations and no hold repair on the global route, whose first
+  pass over 1,237 endpoints had not ended after 40 minutes.
 - The top's static drop from point bumps on a 50 um grid per rail reads
   about 5.4% at placement against its 2.0% share, even with M7 straps at a
   2.7 um pitch; with solid M6 and M7 it reads 2.2%. The supply model, the
