@@ -1,6 +1,6 @@
-=============================
-First route of the partitions
-=============================
+=====================
+First route, all levels
+=====================
 
 The lane and the combine were taken from placement through the clock tree,
 global route with repair, detailed route, the final database and GDS, and
@@ -91,8 +91,35 @@ constant 0 by the specification, which its configuration now lists. Its
 electrical failure is three pins over 0.32 ns of slew at SS, the worst on
 a leaf clock buffer whose net also carries the four SRAM clock pins.
 
-4. Not checked here
+4. Top
+======
+
+The top was started from early partition views, written on the
+partitions' global routes, while their detailed routes ran. Its tree
+builder gave the top's own registers a mean of about 490 ps at SS, with
+delay buffers that balance its gated branches, and the trunk's delay
+buffers brought the partitions' registers to 491 to 518 ps::
+
+    top mean arrival 491.8 ps
+    u_combine registers at 518.3 ps
+    u_lane0 registers at 507.0 ps
+
+The balance first gave each early side one buffer per round against an
+8 ps tolerance with 16 ps buffers, so the sides overtook each other for
+forty rounds; each side now takes the whole buffers that its gap holds.
+Legalizing the trunk after the balance delayed whole partitions by up to
+90 ps, so the trunk and delay buffers are now legalized and fixed before
+they are measured. Hold repair after the tree then needed 3,972 buffers.
+
+The global route overflows 2,122 times (M2 653, M4 365, M6 1,088), in the
+north and south channels around the multicast FIFOs. Repair on it left
+-72.6 ps of setup (75 ps in all) and -65.3 ps of hold (15,002 ps in all,
+1,237 endpoints). Hold repair on this route had not ended its first pass
+after 40 minutes, so the first route of the top goes on without it, with
+the overflow and at most twelve router iterations.
+
+5. Not checked here
 ===================
 
-The top's route, flat timing across the levels, and the reset and scan
-simulations on the final netlists come with the top's first route.
+The top's detailed route, flat timing across the levels, and the reset and
+scan simulations on the final netlists come with the top's first route.
