@@ -1,6 +1,6 @@
-=====================
+=======================
 First route, all levels
-=====================
+=======================
 
 The lane and the combine were taken from placement through the clock tree,
 global route with repair, detailed route, the final database and GDS, and
