@@ -24,4 +24,4 @@ set grt_hold_repair 0
 # The first pass routes the top with its known global-route overflow, so
 # the router stops after a bounded number of iterations and the remaining
 # markers are reported rather than chased.
-set droute_end_iteration 12
+set droute_end_iteration 4
