@@ -517,7 +517,7 @@ The widths add up to 20.304 + 4 x 105.408 + 90.288 + 4 x 2.16 + 10.8 =
 area, which the taller row absorbs. The channels were first 6.48 um high, and
 the top's global route then overflowed in them, where the multicast FIFOs,
 the stream and multicast port registers and the lane outputs bound for the
-combine share the width (runs/top_route.rst). At 9.72 um the strip is
+combine share the width (runs/top_ports.rst). At 9.72 um the strip is
 5.68:1. The outline is fixed at RTL freeze.
 Utilization is the standard-cell area (taps included, fill and decap
 excluded) over the core area less macros and their halos, measured on the

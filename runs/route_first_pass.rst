@@ -118,7 +118,36 @@ north and south channels around the multicast FIFOs. Repair on it left
 after 40 minutes, so the first route of the top goes on without it, with
 the overflow and at most twelve router iterations.
 
-5. Not checked here
+5. Top's static IR drop
+=======================
+
+checks/ir_drop.tcl read the placed top at 9.7% of VDD and 9.4% of VSS
+against its 2.0% share, fed at one point on the M7 straps for each bump of
+a 50 um grid per rail, with the partitions loaded by estimated power (lane
+29.9 mW, combine 22.0 mW; the sign-off runs later gave 40.7 and 24.5 mW).
+The analysis joins a partition's whole current to its M5 pins at
+mid-height, 25 um from the bump rows, and the V5 and V6 cuts are 11.8 and
+8.2 ohm each. Grid variants were analysed on copies of the placed top. The
+table gives them.
+
+=================================  ==========  =======  =======  =====  =====
+Grid                               M7 pitch    M6 lost  M7 lost  VDD %  VSS %
+=================================  ==========  =======  =======  =====  =====
+First grid                         10.8 um     19.9%    13.3%    9.68   9.44
+M6 pair centred on mid-height      10.8 um     19.5%    13.3%    9.03   9.29
+Centred, M7 doubled                5.4 um      19.5%    26.5%    7.03   7.06
+Centred, M7 quadrupled (adopted)   2.7 um      19.6%    52.6%    5.35   5.44
+M6 at 0.544 um, M7 at 2.7 um       2.7 um      31.6%    52.6%    4.59   4.56
+Solid M6 and M7                    1.28 um     99.1%    99.1%    2.16   2.22
+=================================  ==========  =======  =======  =====  =====
+
+M6 and M7 allow straps of 0.544 um at most, and even solid M6 and M7 miss
+the share. With a 25 um bump footprint in place of a point, M7 at 3.6 um
+reads 1.9%, so the point model is the main term. The adopted grid takes no
+more M6 tracks than the first. The plan's supply model, the 1.0%/2.0% split
+or the supply layers must change before the top can meet its share.
+
+6. Not checked here
 ===================
 
 The top's detailed route, flat timing across the levels, and the reset and
