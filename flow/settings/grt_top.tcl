@@ -22,6 +22,7 @@ set grt_hold_repair 0
 
 # Detailed route
 # The first pass routes the top with its known global-route overflow, so
-# the router stops after a bounded number of iterations and the remaining
-# markers are reported rather than chased.
-set droute_end_iteration 4
+# the router stops after its first iteration and the remaining markers are
+# reported rather than chased. That iteration left 29,933 markers, and the
+# next took 25 minutes at eight threads.
+set droute_end_iteration 1
