@@ -118,6 +118,30 @@ north and south channels around the multicast FIFOs. Repair on it left
 after 40 minutes, so the first route of the top goes on without it, with
 the overflow and at most twelve router iterations.
 
+The router's first iteration left 29,933 markers and its second 15,850,
+after which the first pass stops. The largest kinds were EOL keep-out
+(5,708 after the first iteration), shorts (4,471) and metal spacing
+(2,338), in the channels. A partial ``signoff run`` of the routed top
+(placement, macros, grid, routing, parasitics, slack, electrical, clocks,
+levels) read::
+
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  macros       11 of 11 items passed
+    FAIL  electrical   6 of 13 items passed
+    FAIL  slack        34 of 42 items passed
+    FAIL  routing      4 of 43 items passed
+    fail hold/func/FF: -0.061458 ns (at least 0), u_combine/flit_body[92] to mcast[0].u_port.entry[301]$_DFF_P_/D; 805 of 9945 endpoints miss
+    fail setup/func/SS: -0.13232 ns (at least 0), scan_in[19] to u_lane3/scan_in[3]; 57 of 10006 endpoints miss
+    fail slew/func/SS: 365 pins over; worst clkbuf_0_reg_clk/A 0.6535 ns (at most 0.32)
+    fail port_buffers: 24 ports meet logic with no buffer or pad between: scan_out[0], ...
+
+The hold misses are the multicast FIFO entries written from the combine's
+flit outputs, which hold repair on the global route would have padded. The
+setup misses are scan inputs that the functional mode times at half the
+core period across the strip. The gated scan outputs need a port buffer
+after their AND gate.
+
 5. Top's static IR drop
 =======================
 
@@ -150,5 +174,6 @@ or the supply layers must change before the top can meet its share.
 6. Not checked here
 ===================
 
-The top's detailed route, flat timing across the levels, and the reset and
-scan simulations on the final netlists come with the top's first route.
+The top's DRC, LVS, power, IR drop, gate-level simulation and equivalence
+in ``signoff``, flat timing across the levels, and the reset and scan
+simulations on the final netlists have not been run on the routed top.

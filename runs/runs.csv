@@ -24,3 +24,4 @@ combine_grt_center_sram,are_combine,7_grt,,,,5923,,,,route_first_pass.rst
 lane_final,are_lane,final,13.8,0,4.1,0,0,3509,25945,route_first_pass.rst
 combine_final,are_combine,final,5.1,0,-20.0,0,0,3346,22675,route_first_pass.rst
 top_grt_first,are_top,7_grt,-72.6,-75.4,-65.3,2122,,,,route_first_pass.rst
+top_final_first,are_top,final,-132,-2361,-61,2122,15850,,,route_first_pass.rst

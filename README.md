@@ -9,18 +9,20 @@ and multicasts the result on four credit-based ports, at one merged pair per
 core cycle. The engine is built in ASAP7 at 1.0667 GHz (0.9375 ns) in three
 hardened levels: `are_lane` (placed four times), `are_combine` and `are_top`.
 
-![Routed lane](runs/are_lane_final.png)
+![Routed top](runs/are_top_final.png)
 
 ## Status
 
-Figures are from commit 3d6c9d5 (the partitions' layouts; their sign-off
-was read again at commit 9961f3e with the pending list) and the runs named
-in the table: the lane
-and the combine are routed to GDS and have had a full `signoff` run each, and
-the top is being routed in its first pass. Nothing is signed off: the lane
-reads SIGNOFF OPEN (open: clocks) and the combine SIGNOFF OPEN (open: slack,
-clocks, electrical), every failing item standing in signoff/pending with
-its figure.
+Figures are from commit 3d6c9d5 for the partitions' layouts (their sign-off
+was read again at commit 9961f3e with the pending list) and from commit
+b1be787 for the top's first route, with the runs named in the table. Every
+level is routed to a GDS. The lane and the combine have had a full `signoff`
+run each; the top has had a partial one (placement, macros, grid, routing,
+parasitics, slack, electrical, clocks, levels), because its first route
+ended late in the pass. Nothing is signed off: the lane reads SIGNOFF OPEN
+(open: clocks) and the combine SIGNOFF OPEN (open: slack, clocks,
+electrical), every failing item standing in signoff/pending with its
+figure, and the top fails routing, slack and electrical, also listed.
 
 The table gives the requirements' targets against what has been measured.
 Timing is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV,
@@ -30,8 +32,8 @@ combine.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 0.9375 ns | lane +13.8 ps, combine +5.1 ps | `signoff run`, both modes |
-| Hold at SS, TT and FF | met | lane +4.1 ps; combine -20.0 ps on 18 paths into late-clocked registers | `signoff run` |
+| Core clock, setup at SS | 0.9375 ns | lane +13.8 ps, combine +5.1 ps; top -132 ps (57 scan-input paths in the functional mode) | `signoff run`, both modes |
+| Hold at SS, TT and FF | met | lane +4.1 ps; combine -20.0 ps on 18 paths into late-clocked registers; top -61 ps on 805 endpoints (no hold repair on its global route) | `signoff run` |
 | Port-register skew | 5% of the period (46.9 ps) | lane 69 ps, combine 128 ps (gated branches) | `signoff run`, clocks |
 | Throughput | 1.0 pair per cycle | 1.0000 | bench run `workload` |
 | Credit return | at most 6 cycles from the read | 1 cycle by design; 7 cycles from flit on the pins to its credit | spec 9.4, bench run `smallest` |
@@ -43,11 +45,11 @@ combine.
 | Plain channels | at most 12 um | 2.16 um between partitions, 10.26 um east reserve | `make utilization` at placement |
 | Static IR drop | partition 1.0%, top 2.0% | lane 0.57%, combine 0.45%; top about 5.4% at placement | `signoff run`; checks/ir_drop.tcl |
 | Power at SS | | lane 40.7 mW (35.5 in its SRAMs), combine 24.5 mW | `signoff run`, bench workload on the final netlist |
-| DRC, LVS, routing | clean | lane and combine pass | `signoff run` |
-| Routing layers | partitions to M5, top to M7 | partitions M2 to M5 | `signoff run`, routing |
+| DRC, LVS, routing | clean | lane and combine pass; top 15,850 router markers after two iterations, DRC and LVS not run | `signoff run` |
+| Routing layers | partitions to M5, top to M7 | partitions M2 to M5, top M2 to M7 | `signoff run`, routing |
 | Size | lane 21,000, combine 18,000, top 13,000 | 25,945 and 22,675 placed cells (with hold buffers) | `signoff run` |
 | Outline | strip of about 6:1 | 551.664 x 97.2 um (5.68:1) in this pass; 590.976 x 97.2 um (6.08:1) from the final cell area | spec 7.1 and 7.2 |
-| Sign-off | SIGNOFF PASS at every level | lane OPEN (port skew); combine OPEN (port skew, 18 hold paths, 3 slews); top not yet routed | `signoff run`, signoff/pending |
+| Sign-off | SIGNOFF PASS at every level | lane OPEN (port skew); combine OPEN (port skew, 18 hold paths, 3 slews); top fails routing, slack and electrical in a partial run | `signoff run`, signoff/pending |
 
 ## What is closed and what is open
 
@@ -64,15 +66,16 @@ measured the moved multicast paths.
 
 Open:
 
-- The top is in its first route. Its global route overflows in the north
+- The top has a first route and GDS, but not a clean one, and no full
+  `signoff` run yet. Its global route overflows (2,122) in the north
   and south channels, where the multicast FIFOs spread along the channel
   beside the port registers and the lane outputs bound for the combine. The
   fix is an RTL change for the next pass: the four FIFOs store the same
   flits, so moving them into the combine, or one store for each channel's
   pair of ports, takes most of those cells out of the channels. The
-  first route of the top goes on with the overflow, a bounded number of
-  router iterations and no hold repair on the global route, whose first
-  pass over 1,237 endpoints had not ended after 40 minutes.
+  first route of the top went on with the overflow, two router iterations
+  (15,850 markers left) and no hold repair on the global route, whose
+  first pass over 1,237 endpoints had not ended after 40 minutes.
 - The top's static drop from point bumps on a 50 um grid per rail reads
   about 5.4% at placement against its 2.0% share, even with M7 straps at a
   2.7 um pitch; with solid M6 and M7 it reads 2.2%. The supply model, the
@@ -88,7 +91,8 @@ Open:
 - Flat timing across the hierarchy, the four-state reset simulation and the
   scan flush are written (checks/) and seen to fail on their bad inputs, but
   have run on the placed netlists only (the reset run found the ungated scan
-  outputs, now gated in the top); they wait for the routed top.
+  outputs, now gated in the top). `make signoff`, which runs them with every
+  level's sign-off, has not been run end to end.
 - The register port (490 ps out) and the scan ports (409 ps out, 321 ps in)
   exceed 250 ps at placement, though within their own budgets.
 - The ECO revision (`are_top_eco`) is not started; the trial misses the
