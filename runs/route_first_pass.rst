@@ -131,10 +131,13 @@ levels) read::
     FAIL  electrical   6 of 13 items passed
     FAIL  slack        34 of 42 items passed
     FAIL  routing      4 of 43 items passed
+    FAIL  clocks       11 of 16 items passed
+    OPEN  levels       0 of 2 items passed
     fail hold/func/FF: -0.061458 ns (at least 0), u_combine/flit_body[92] to mcast[0].u_port.entry[301]$_DFF_P_/D; 805 of 9945 endpoints miss
     fail setup/func/SS: -0.13232 ns (at least 0), scan_in[19] to u_lane3/scan_in[3]; 57 of 10006 endpoints miss
     fail slew/func/SS: 365 pins over; worst clkbuf_0_reg_clk/A 0.6535 ns (at most 0.32)
     fail port_buffers: 24 ports meet logic with no buffer or pad between: scan_out[0], ...
+    fail port_skew/func/SS/core_clk: 0.11218 ns (at most 0.046875), lane_in_flit[368]$_DFF_P_/CLK at 0.4259, mean 0.538
 
 The hold misses are the multicast FIFO entries written from the combine's
 flit outputs, which hold repair on the global route would have padded. The

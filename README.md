@@ -22,7 +22,8 @@ parasitics, slack, electrical, clocks, levels), because its first route
 ended late in the pass. Nothing is signed off: the lane reads SIGNOFF OPEN
 (open: clocks) and the combine SIGNOFF OPEN (open: slack, clocks,
 electrical), every failing item standing in signoff/pending with its
-figure, and the top fails routing, slack and electrical, also listed.
+figure, and the top fails routing, slack, clocks and electrical, also
+listed, with levels open because its partitions are.
 
 The table gives the requirements' targets against what has been measured.
 Timing is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV,
@@ -34,7 +35,7 @@ combine.
 |---|---|---|---|
 | Core clock, setup at SS | 0.9375 ns | lane +13.8 ps, combine +5.1 ps; top -132 ps (57 scan-input paths in the functional mode) | `signoff run`, both modes |
 | Hold at SS, TT and FF | met | lane +4.1 ps; combine -20.0 ps on 18 paths into late-clocked registers; top -61 ps on 805 endpoints (no hold repair on its global route) | `signoff run` |
-| Port-register skew | 5% of the period (46.9 ps) | lane 69 ps, combine 128 ps (gated branches) | `signoff run`, clocks |
+| Port-register skew | 5% of the period (46.9 ps) | lane 69 ps, combine 128 ps, top 112 ps (gated branches) | `signoff run`, clocks |
 | Throughput | 1.0 pair per cycle | 1.0000 | bench run `workload` |
 | Credit return | at most 6 cycles from the read | 1 cycle by design; 7 cycles from flit on the pins to its credit | spec 9.4, bench run `smallest` |
 | Coverage | 90% of lines and branches | 100% (545 of 545 lines, 249 of 249 branches) | `signoff --only coverage`, in CI |
@@ -49,7 +50,7 @@ combine.
 | Routing layers | partitions to M5, top to M7 | partitions M2 to M5, top M2 to M7 | `signoff run`, routing |
 | Size | lane 21,000, combine 18,000, top 13,000 | 25,945 and 22,675 placed cells (with hold buffers) | `signoff run` |
 | Outline | strip of about 6:1 | 551.664 x 97.2 um (5.68:1) in this pass; 590.976 x 97.2 um (6.08:1) from the final cell area | spec 7.1 and 7.2 |
-| Sign-off | SIGNOFF PASS at every level | lane OPEN (port skew); combine OPEN (port skew, 18 hold paths, 3 slews); top fails routing, slack and electrical in a partial run | `signoff run`, signoff/pending |
+| Sign-off | SIGNOFF PASS at every level | lane OPEN (port skew); combine OPEN (port skew, 18 hold paths, 3 slews); top fails routing, slack, clocks and electrical in a partial run | `signoff run`, signoff/pending |
 
 ## What is closed and what is open
 
@@ -80,8 +81,9 @@ Open:
   about 5.4% at placement against its 2.0% share, even with M7 straps at a
   2.7 um pitch; with solid M6 and M7 it reads 2.2%. The supply model, the
   share or the supply layers must change (signoff/pending).
-- The top's clock tree reaches about 490 ps of insertion at SS against the
-  plan's 350 ps, because the tree builder balances its gated branches with
+- The top's clock tree reaches about 540 ps of insertion at SS on its
+  routed layout against the plan's 350 ps, and its port registers spread
+  up to 112 ps from the mean, because the tree builder balances its gated branches with
   delay buffers and the partitions are brought to the top's registers.
 - In the partitions, registers behind clock gates arrive up to 130 ps after
   the mean, which fails port skew in both and hold on 18 input paths of the
