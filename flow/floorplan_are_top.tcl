@@ -154,6 +154,34 @@ foreach entry $partition_row {
   }
 }
 
+# West region
+# The register port, the register block with the stream table, and the
+# reset synchronizers are held in the region west of the partition row, as
+# the plan places them. Left free, the placer spread the stream table's
+# counters and read multiplexer along the north channel as far as the
+# combine, where they crowded the multicast FIFOs and the lane outputs and
+# the global route overflowed. Their registers form an inclusive region
+# that the logic between them follows; other cells may still stand there.
+set west_box [list $core_left $core_bottom \
+  [expr {$west_region_width - [lindex $macro_halo($level) 0]}] $core_top]
+set west_region [odb::dbRegion_create $block west_region]
+odb::dbBox_create $west_region {*}[lmap value $west_box {expr {round($value * $dbu)}}]
+$west_region setRegionType INCLUSIVE
+set west_group [odb::dbGroup_create $west_region west_region]
+odb::dbStringProperty_create $west_group region_ports $west_region_ports
+set west_count 0
+foreach inst [$block getInsts] {
+  foreach pattern $west_region_instances {
+    if {[string match $pattern [$inst getName]]} {
+      $west_group addInst $inst
+      incr west_count
+      break
+    }
+  }
+}
+if {$west_count == 0} { error "no instance for the west region" }
+puts [format "west region: %d instances in %.3f %.3f %.3f %.3f" $west_count {*}$west_box]
+
 # ECO band
 # The band's blockage is soft: a hard one makes the legalizer reject the
 # band's own taps and end caps (DPL-0004). Its routing obstructions follow

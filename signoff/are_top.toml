@@ -52,6 +52,41 @@ what   = "constant_output"
 names  = ["mcast*_flit[18]", "mcast*_flit[19]", "mcast*_flit[28]", "mcast*_flit[29]", "mcast*_flit[30]"]
 reason = "multicast flit bits [19:18] and [30:28] are reserved and always 0"
 
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "every writable field of the register map lies in bits [15:0], and bits not listed ignore writes (Interface, Register map)"
+
+# ----------------------------------------------------------------------------
+# Clock and reset crossings (Specification, Register port and Resets)
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_port.request_level", "u_register_port.core_ack"]
+reason = "the register port's request and acknowledge levels of its four-phase handshake, each through a two-stage synchronizer into the other domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+reason = "asynchronous register-port reset, asserted at once and released through a two-stage synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+reason = "asynchronous core reset, asserted at once and released through a two-stage synchronizer on core_clk; it also clears the acknowledge synchronizer and the request synchronizer, and its release reaches reg_clk through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.held_write", "u_register_port.held_address", "u_register_port.held_wdata"]
+reason = "the request's command, held on reg_clk from the request until the acknowledge, is loaded on core_clk only by the access start, which follows the synchronized request level"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_register_port.core_read_data"]
+to     = ["u_register_port.captured_data"]
+reason = "the core's read data is held from the access's read stage, before its acknowledge level rises, until the next access, which cannot start before the register side has seen that acknowledge and the request has fallen; the register side loads it in every waiting cycle and shows it only with reg_ack, which follows the synchronized acknowledge two reg_clk edges after the data settled"
+
 [files]
 synth = "build/are_top/1_synth.v"
 odb   = "build/are_top/final/are_top.odb"

@@ -12,10 +12,17 @@ set clock_cluster_diameter 40
 set clock_wire_layer       M5
 
 # SRAM clock lead at SS
-# The SRAM's LEF marks no pin as a clock, so its clock pins are named., and how far its tree net may lie
+# The SRAM's LEF marks no pin as a clock, so its clock pins are named, and how far its tree net may lie
 set sram_clock_terms    {wclk rclk}
 set sram_clock_lead_ps  50.0
 set sram_clock_reach_um 60.0
+
+# Each SRAM's clock pins hang on a buffer of their own, beside the SRAM's
+# halo, so that their load stays off the register tree. Its delay is first
+# assumed and then measured.
+set sram_clock_buffer          BUFx8_ASAP7_75t_L
+set sram_clock_buffer_gap_um   1.0
+set sram_clock_buffer_delay_ps 20.0
 
 # Repair margins after the tree
 # Hold keeps 6 ps for flat timing, where a partition's hold read up to

@@ -53,6 +53,14 @@ set mcast_box(2)      {south west}
 set mcast_box(3)      {south east}
 set stream_box_margin 6.0
 
+# West region
+# Instances held west of the partition row, by name: the register port, the
+# register block with the stream table, and the reset synchronizers.
+set west_region_instances {u_register_port.* u_register_block.* u_reset_control.*}
+# Ports on the west edge whose nets count as the region's own when the
+# placement gathers the logic between those registers
+set west_region_ports {reg_*}
+
 # ECO reserve
 # The east band stays free of cells, and M6 and M7 across it are kept from
 # signal routing. An M6 corridor at mid-height joins it from the combine for
