@@ -519,6 +519,17 @@ the top's global route then overflowed in them, where the multicast FIFOs,
 the stream and multicast port registers and the lane outputs bound for the
 combine share the width (runs/top_ports.rst). At 9.72 um the strip is
 5.68:1. The outline is fixed at RTL freeze.
+
+The west region holds the register port, the register block with the stream
+table, and the reset synchronizers. The floorplan gathers their registers
+into a placement region there; placement adds every cell of logic whose
+inputs all come from those registers or the register port's pins, or whose
+loads all lie among them, and places again, and the region is removed
+before legalization. Left free, the placer spread the stream table's
+counters and read multiplexer along the north channel as far as the
+combine, and the global route overflowed there; holding only the registers
+split their logic from them and put 1,466 nets across the region's edge.
+
 Utilization is the standard-cell area (taps included, fill and decap
 excluded) over the core area less macros and their halos, measured on the
 final layout. A channel without cells is at most 12 um wide at every level.
@@ -594,23 +605,32 @@ of insertion at SS and port-register arrivals within 30 ps of the mean.
 
 A partition's tree is built by the tree builder from its clock pin. Its SRAM
 clock pins are taken off the tree first, so that the builder does not give
-them a tree of their own, and each is then joined to the ungated tree net
-within 60 um whose SS arrival is nearest the registers' mean less 50 ps. This
-lead adds about 50 ps to the SRAM read path and covers most of the SRAM's
-50 ps input hold. At FF the lead shrinks to about half, so SRAM inputs get
-hold buffers.
+them a tree of their own. Each SRAM's two clock pins then get a buffer of
+their own (BUFx8) beside the SRAM's halo, whose input joins the ungated tree
+net within 60 um whose SS arrival, plus the buffer's measured delay, is
+nearest the registers' mean less 50 ps. The buffer keeps the SRAM pins' load
+off the register tree: hung directly on a tree net, the four pins of an SRAM
+column made every register branch below that net arrive 60 to 130 ps late,
+which failed port skew and three clock slews and missed hold on 18 combine
+input paths. This lead adds about 50 ps to the SRAM read path and covers most
+of the SRAM's 50 ps input hold. At FF the lead shrinks to about half, so SRAM
+inputs get hold buffers.
 
 In the top, the partitions' clock pins are taken off the tree, and the tree
-builder builds the top's own register trees. A trunk of repeaters (BUFx16f
-every 60 um along the south channel, ending in a BUFx12f tap) runs from the
-clock pin to each partition's clock pin. Its wires are planned at double
-width and spacing, but the first route of the top, which overflows in its
-channels, takes them on default rules, because the global router otherwise
-drops the wide rules one net at a time with thirty more passes each. A partition's registers then arrive at its pin's arrival plus its own
-insertion, which its SS timing view records. Delay buffers at the head of
-each trunk chain, or of the top's own tree, bring the partitions' registers
-and the top's to within 8 ps of each other at SS, and flat timing across the
-levels holds the result. ``reg_clk`` has a small tree of its own in the west
+builder builds the top's own register trees. It balances the gated branches
+that cross the strip with delay buffers, and left the ungated leaves of the
+port registers up to 112 ps ahead of the registers' mean; each leaf buffer
+more than 8 ps ahead of the mean therefore takes whole delay buffers (BUFx2)
+at its input, in rounds that read the mean again. A trunk of repeaters
+(BUFx16f every 60 um along the south channel, ending in a BUFx12f tap) runs
+from the clock pin to each partition's clock pin. Its wires are planned at
+double width and spacing, but the top's route takes them on default rules,
+because under overflow the global router drops the wide rules one net at a
+time with thirty more passes each. A partition's registers then arrive at its
+pin's arrival plus its own insertion, which its SS timing view records. Delay
+buffers at the head of each trunk chain, or of the top's own tree, bring the
+partitions' registers and the top's to within 8 ps of each other at SS, and
+flat timing across the levels holds the result. ``reg_clk`` has a small tree of its own in the west
 region.
 
 Each partition has M1 and M2 follow-pin rails and M5 straps, with its supply

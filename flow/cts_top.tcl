@@ -163,6 +163,58 @@ proc delay_count {gap} {
   return [expr {int(floor($gap / $delay_step_ps))}]
 }
 
+# Leaf balance
+# The tree builder balances the top's gated branches, which cross the
+# strip, with delay buffers, and leaves the ungated leaves of the port
+# registers up to 112 ps ahead of the registers' mean. Each leaf buffer
+# whose registers arrive more than the tolerance before the mean takes whole
+# delay buffers at its input, so that no leaf overtakes the mean, and the
+# mean is read again after each round.
+proc leaf_buffers {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {[string match clock_trunk_* [$inst getName]] || [string match clock_delay_* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal] || ![$iterm isClocked]} continue
+      set sink [$iterm getInst]
+      if {[[$sink getMaster] isBlock] || ![[$sink getMaster] isSequential]} continue
+      if {[string match ICG* [[$sink getMaster] getName]]} continue
+      lappend sinks "[$sink getName]/[[$iterm getMTerm] getName]"
+    }
+    if {[llength $sinks]} { lappend leaves [list $inst $sinks] }
+  }
+  return $leaves
+}
+
+set leaves [leaf_buffers]
+puts "leaf balance: [llength $leaves] leaf buffers"
+for {set round 0} {$round < $leaf_balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  set top_mean [mean_clock_arrival core_clk SS]
+  set inserted 0
+  set early 0
+  for {set index 0} {$index < [llength $leaves]} {incr index} {
+    lassign [lindex $leaves $index] head sinks
+    set sum 0.0
+    foreach pin $sinks { set sum [expr {$sum + [pin_arrival_ps $pin]}] }
+    set gap [expr {$top_mean - $sum / [llength $sinks]}]
+    set count [delay_count $gap]
+    if {$count > 0} { incr early }
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      set head [insert_delay $head]
+      incr inserted
+    }
+    lset leaves $index 0 $head
+  }
+  puts [format "leaf balance %d: mean %.1f ps, %d leaves early, %d delay buffers" $round $top_mean $early $inserted]
+  if {$inserted == 0} break
+}
+
 # The head of the top's own tree is the tree builder's root buffer.
 set top_head ""
 foreach iterm [$root_net getITerms] {

@@ -10,3 +10,8 @@ set delay_step_ps 16.0
 # The top's scan chains run between register groups that the trunk and the
 # tree clock apart, and the first hold repair stopped at 20% more buffers.
 set hold_buffer_percent 60
+
+# Leaf balance of the top's own registers: rounds of whole delay buffers
+# ahead of the leaf buffers that arrive more than the balance tolerance
+# before the registers' mean
+set leaf_balance_rounds 4
