@@ -169,7 +169,9 @@ proc delay_count {gap} {
 # registers up to 112 ps ahead of the registers' mean. Each leaf buffer
 # whose registers arrive more than the tolerance before the mean takes whole
 # delay buffers at its input, so that no leaf overtakes the mean, and the
-# mean is read again after each round.
+# mean is read again after each round. The stream input registers stop short
+# of the mean by a lead, because their inputs, with no minimum delay outside,
+# otherwise missed hold by 30 to 40 ps at FF.
 proc leaf_buffers {} {
   set block [ord::get_db_block]
   set leaves {}
@@ -201,8 +203,22 @@ for {set round 0} {$round < $leaf_balance_rounds} {incr round} {
   for {set index 0} {$index < [llength $leaves]} {incr index} {
     lassign [lindex $leaves $index] head sinks
     set sum 0.0
-    foreach pin $sinks { set sum [expr {$sum + [pin_arrival_ps $pin]}] }
-    set gap [expr {$top_mean - $sum / [llength $sinks]}]
+    set timed 0
+    foreach pin $sinks {
+      set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+      if {![dict exists $times core_clk SS]} continue
+      set sum [expr {$sum + [dict get $times core_clk SS] * 1e12}]
+      incr timed
+    }
+    # Leaves of reg_clk take no part.
+    if {$timed == 0} continue
+    set target $top_mean
+    foreach pattern $leaf_lead_registers {
+      if {[string match $pattern [lindex [split [lindex $sinks 0] /] 0]]} {
+        set target [expr {$top_mean - $leaf_lead_ps}]
+      }
+    }
+    set gap [expr {$target - $sum / $timed}]
     set count [delay_count $gap]
     if {$count > 0} { incr early }
     for {set buffer 0} {$buffer < $count} {incr buffer} {
@@ -263,8 +279,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin_ps($level) -max_buffer_percent $max_buffer_percent \
   -max_utilization [expr {$max_utilization($level) * 100}]
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent \
-  -max_utilization [expr {$max_utilization($level) * 100}]
+if {$top_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent \
+    -max_utilization [expr {$max_utilization($level) * 100}]
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

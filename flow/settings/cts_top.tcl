@@ -9,9 +9,19 @@ set delay_step_ps 16.0
 # Hold repair after the tree
 # The top's scan chains run between register groups that the trunk and the
 # tree clock apart, and the first hold repair stopped at 20% more buffers.
+# With the register block in the west region, the repair added about 6,000
+# buffers: 3,800 on the stream inputs, whose hold against the reference
+# register carries the OCV of the whole insertion, and 1,600 on the scan
+# inputs of the multicast FIFOs. The global route's overflow around the
+# combine then rose to 9,154 from about 1,000 at placement, so this pass
+# routes the top without them and leaves its hold to an ECO on the routed
+# database.
+set top_hold_repair     0
 set hold_buffer_percent 60
 
 # Leaf balance of the top's own registers: rounds of whole delay buffers
 # ahead of the leaf buffers that arrive more than the balance tolerance
 # before the registers' mean
 set leaf_balance_rounds 4
+set leaf_lead_ps        20.0
+set leaf_lead_registers {lane_in_flit* stream*.u_port.lane_valid*}

@@ -6,23 +6,25 @@
 # M5 to M7 carry no cell pins in the top, so they keep every track.
 set route_adjustment(are_top) {M2 0.3 M3 0.15 M4 0.1 M5-M7 0.0}
 
-# Overflow in the first pass
-# The top's channels overflow whatever the router does, so its global route
-# stops after ten passes and goes on with the overflow. Under congestion the
-# router also drops the clock wires' wide rules one net at a time, with
-# thirty more passes each, so the top's clock nets route on default rules.
+# Overflow
+# The top's channels still overflow after the router's passes, so its global
+# route stops after ten passes and goes on with the overflow. Under
+# congestion the router also drops the clock wires' wide rules one net at a
+# time, with thirty more passes each, so the top's clock nets route on
+# default rules.
 set congestion_iterations 10
 set global_route_options  {-allow_congestion}
 set clock_ndr             0
 
 # Hold repair on the overflowing global route ran single-threaded for over
 # 40 minutes without finishing its first pass over 1,237 endpoints, so the
-# first pass leaves hold to the sign-off report and a later ECO.
+# top's hold is repaired after the tree, and what remains is reported.
 set grt_hold_repair 0
 
 # Detailed route
-# The first pass routes the top with its known global-route overflow, so
-# the router stops after its first iteration and the remaining markers are
-# reported rather than chased. That iteration left 29,933 markers, and the
-# next took 25 minutes at eight threads.
-set droute_end_iteration 1
+# With the register block held in the west region, the placed top's global
+# route overflows about 1,000 times, against 2,122 at the first pass's
+# global route after the tree. That pass's first router iteration took about
+# an hour and the next 25 minutes at eight threads, so this pass stops after
+# four iterations and reports the markers that remain.
+set droute_end_iteration 3
