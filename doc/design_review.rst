@@ -98,6 +98,8 @@ testbench (``+test=NAME``).
        short of its 50 ps input hold on about 80 inputs.
      - minor
      - Hold buffers on SRAM inputs at FF are planned and counted in the area.
+       Each SRAM's clock pins hang on a buffer of their own, so that their
+       load does not delay the register branches beside them.
      - Hold slack at FF in the lane and combine sign-off runs
    * - R10
      - An end marker takes an issue slot and the barrier drains the tree, so

@@ -25,3 +25,6 @@ lane_final,are_lane,final,13.8,0,4.1,0,0,3509,25945,route_first_pass.rst
 combine_final,are_combine,final,5.1,0,-20.0,0,0,3346,22675,route_first_pass.rst
 top_grt_first,are_top,7_grt,-72.6,-75.4,-65.3,2122,,,,route_first_pass.rst
 top_final_first,are_top,final,-132,-2361,-61,2122,15850,,,route_first_pass.rst
+top_west_registers,are_top,5_place,-951.5,-132270.3,2.1,6142,not routed,2832,16931,sram_clock_and_west_region.rst
+top_west_logic,are_top,5_place,-178.7,-3254.5,2.0,1047,not routed,2860,16937,sram_clock_and_west_region.rst
+top_tree_hold_repair,are_top,7_grt,-277.6,-548.3,-65.8,6783,not routed,,,sram_clock_and_west_region.rst

@@ -77,3 +77,22 @@ all lie among them, added 3,497 cells to the 813 registers; the placement
 then runs again, and the region is removed before legalization. The
 remaining overflow lies in the north channel between x = 150 and 250 um,
 mostly on M6.
+
+3. Top: hold repair after the tree
+==================================
+
+A trial of the top's tree on the placed database above (old partition
+views, since the partitions were still routing) balanced the top's early
+leaves and then repaired hold. The repair inserted 6,064 buffers: 2,456
+ahead of the stream inputs' port buffers and 1,392 more on the stream input
+registers' D pins, and 1,610 on the scan inputs of the multicast FIFO
+entries. The stream inputs' hold is measured from the reference register of
+the mean arrival, with no common-path credit, so each carries the OCV of
+the whole insertion (about 30 ps at FF). The global route after the tree
+then overflowed 6,783 times, mostly around the combine (report of the
+router, all layers), and held -65.8 ps of hold after its own setup repair.
+Stopping the stream input registers' leaves 20 ps short of the mean saved
+96 of the buffers.
+
+This pass therefore builds the top's tree without hold repair and leaves
+its hold to an ECO on the routed database.

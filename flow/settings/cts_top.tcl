@@ -13,7 +13,7 @@ set delay_step_ps 16.0
 # buffers: 3,800 on the stream inputs, whose hold against the reference
 # register carries the OCV of the whole insertion, and 1,600 on the scan
 # inputs of the multicast FIFOs. The global route's overflow around the
-# combine then rose to 9,154 from about 1,000 at placement, so this pass
+# combine then rose to 6,783 from about 1,000 at placement, so this pass
 # routes the top without them and leaves its hold to an ECO on the routed
 # database.
 set top_hold_repair     0
