@@ -19,15 +19,15 @@ are_lane,bench_cycles,22936
 are_lane,bench_pairs_per_cycle,1
 are_lane,bench_reg_ack_cycles,6
 are_lane,bench_stream_credit_cycles,7
-are_lane,cell_area_um2,3509.23
+are_lane,cell_area_um2,3370.95
 are_lane,core_area_um2,7582.53
 are_lane,die_area_um2,8196.53
 are_lane,excepted_endpoints,0
 are_lane,exceptions,2
-are_lane,hold_slack_ns,0.004102
+are_lane,hold_slack_ns,0.002918
 are_lane,period_ns,0.9375
-are_lane,power_mw,40.6865
-are_lane,setup_slack_ns,0.01378
+are_lane,power_mw,40.6331
+are_lane,setup_slack_ns,0.013353
 are_lane,synth_cells,20915
 are_lane,timed_endpoints,17036
-are_lane,wire_length_um,146027
+are_lane,wire_length_um,136729
