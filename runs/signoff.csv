@@ -3,18 +3,18 @@ are_combine,bench_cycles,22936
 are_combine,bench_pairs_per_cycle,1
 are_combine,bench_reg_ack_cycles,6
 are_combine,bench_stream_credit_cycles,7
-are_combine,cell_area_um2,3345.7
+are_combine,cell_area_um2,3255.03
 are_combine,core_area_um2,6472.12
 are_combine,die_area_um2,7020.79
 are_combine,excepted_endpoints,0
 are_combine,exceptions,2
-are_combine,hold_slack_ns,-0.020014
+are_combine,hold_slack_ns,0.002115
 are_combine,period_ns,0.9375
-are_combine,power_mw,24.5346
-are_combine,setup_slack_ns,0.005146
+are_combine,power_mw,24.3809
+are_combine,setup_slack_ns,0.007181
 are_combine,synth_cells,17937
 are_combine,timed_endpoints,18430
-are_combine,wire_length_um,133604
+are_combine,wire_length_um,127242
 are_lane,bench_cycles,22936
 are_lane,bench_pairs_per_cycle,1
 are_lane,bench_reg_ack_cycles,6
