@@ -191,8 +191,8 @@ proc scan_flops {module} {
 # ----------------------------------------------------------------------------
 
 # Walks from the net of scan_out[INDEX] back to a scan_in port through scan
-# flops (SI to QN), buffers and inverters, and through the chains of hardened
-# blocks found in ::block_chain(MASTER,INDEX). Returns a dict: end (the
+# flops (SI to QN), buffers, inverters and AND gates with scan_en, and
+# through the chains of hardened blocks found in ::block_chain(MASTER,INDEX). Returns a dict: end (the
 # scan_in bit, or the reason the walk stopped), flops (instance names from
 # scan_out back), length (flops including blocks'), inversions, blocks.
 proc trace_chain {module index} {
@@ -238,6 +238,10 @@ proc trace_chain {module index} {
       set net [lindex $::conn($module,$instance,A) 0]
     } elseif {[string match INV* $master] && $pin eq "Y"} {
       incr inversions
+      set net [lindex $::conn($module,$instance,A) 0]
+    } elseif {[string match AND2* $master] && $pin eq "Y" &&
+              [lindex $::conn($module,$instance,B) 0] eq "scan_en"} {
+      # A scan output gated by scan_en passes the chain in shift mode
       set net [lindex $::conn($module,$instance,A) 0]
     } else {
       return [dict create end "$master $instance drives $net" flops $flops length $length inversions $inversions blocks $blocks]

@@ -130,11 +130,9 @@ proc port_path_delays {groups} {
     set worst_path ""
     foreach end $ends {
       set path [$end path]
-      if {$direction eq "from"} {
-        set start [[$path start_path] arrival]
-      } else {
-        set start [$end source_clk_latency]
-      }
+      # From the input's arrival, or from the launching register's clock
+      # pin, so that propagated clock latency is left out
+      set start [[$path start_path] arrival]
       set delay [expr {([$end data_arrival_time] - $start) * 1e12}]
       if {$delay > $worst} {
         set worst $delay

@@ -13,44 +13,42 @@ hardened levels: `are_lane` (placed four times), `are_combine` and `are_top`.
 
 ## Status
 
-Figures are from commit 3d6c9d5 for the partitions' layouts (their sign-off
-was read again at commit 9961f3e with the pending list) and from commit
-b1be787 for the top's first route, with the runs named in the table. Every
-level is routed to a GDS. The lane and the combine have had a full `signoff`
-run each; the top has had a partial one (placement, macros, grid, routing,
-parasitics, slack, electrical, clocks, levels), because its first route
-ended late in the pass. Nothing is signed off: the lane reads SIGNOFF OPEN
-(open: clocks) and the combine SIGNOFF OPEN (open: slack, clocks,
-electrical), every failing item standing in signoff/pending with its
-figure, and the top fails routing, slack, clocks and electrical, also
-listed, with levels open because its partitions are.
+The partitions' layouts were built from commit e20b2cc and signed off at
+commit 37cf5b1; the top's layout was built from commit b1f9f43 and signed
+off at the commit that records its figures. Each figure names its run in
+the table. Every level is routed to a GDS with its hand-off views, and
+every level has had a full `signoff` run. The lane and the combine read
+**SIGNOFF PASS**. The top does not: it fails routing, slack, electrical,
+clocks, IR drop and LVS, every item in signoff/pending with its figure,
+because its route was stopped after four router iterations and its hold was
+not repaired in this pass.
 
 The table gives the requirements' targets against what has been measured.
-Timing is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV,
-10% on the SRAM, the 28 ps setup and 10 ps hold uncertainty, propagated
-clocks and extracted parasitics, from the `signoff` runs of the lane and the
-combine.
+Timing is at SS (0.63 V, 100 C) for setup and at SS, TT and FF for hold,
+with 5% OCV, 10% on the SRAM, the 28 ps setup and 10 ps hold uncertainty,
+propagated clocks and extracted parasitics, from the `signoff` runs.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 0.9375 ns | lane +13.8 ps, combine +5.1 ps; top -132 ps (57 scan-input paths in the functional mode) | `signoff run`, both modes |
-| Hold at SS, TT and FF | met | lane +4.1 ps; combine -20.0 ps on 18 paths into late-clocked registers; top -61 ps on 805 endpoints (no hold repair on its global route) | `signoff run` |
-| Port-register skew | 5% of the period (46.9 ps) | lane 69 ps, combine 128 ps, top 112 ps (gated branches) | `signoff run`, clocks |
+| Core clock, setup at SS | 0.9375 ns | lane +13.4 ps, combine +7.2 ps; top -92.7 ps on 15 scan-input paths timed in the functional mode | `signoff run`, both modes |
+| Hold at SS, TT and FF | met | lane +2.9 ps, combine +2.1 ps; top -105 ps at FF on 1,624 endpoints (no hold repair in this pass) | `signoff run` |
+| Port-register skew | 5% of the period (46.9 ps) | lane 18.2 ps, combine 10.1 ps; top passes at SS and TT, 54.3 ps on one register at FF | `signoff run`, clocks |
+| Clock insertion and skew | plan: under 350 ps, port registers within 30 ps | 406 to 507 ps across all 24,943 registers at SS (mean 463 ps); top's port registers -57.6 to +53 ps | `make clock-tree` (flat) |
 | Throughput | 1.0 pair per cycle | 1.0000 | bench run `workload` |
 | Credit return | at most 6 cycles from the read | 1 cycle by design; 7 cycles from flit on the pins to its credit | spec 9.4, bench run `smallest` |
 | Coverage | 90% of lines and branches | 100% (545 of 545 lines, 249 of 249 branches) | `signoff --only coverage`, in CI |
-| Stream and multicast paths | 375 ps budget, plan under 250 ps | 235 ps worst at placement; not yet timed on the routed top | runs/top_place.rst |
+| Stream and multicast paths | 375 ps budget, plan under 250 ps | stream in 152.8 ps, stream credit 211.5 ps, multicast credit 137.0 ps; multicast out 257 to 295 ps | routed top, `make report-are_top REPORT_STAGE=final PARASITICS=spef` |
 | ECO paths (R1) | about 350 ps | mcast0 369.7 ps, mcast1 358.4 ps out; credits 326.6 and 256.2 ps (global route, estimates) | runs/eco_trial.rst |
-| SLVT share | at most 35% | lane 17.7%, combine 12.0% | final layouts, `make report-LEVEL` |
-| Utilization | lane 52%, combine 54% | lane 56.9%, combine 58.3% | final layouts |
-| Plain channels | at most 12 um | 2.16 um between partitions, 10.26 um east reserve | `make utilization` at placement |
-| Static IR drop | partition 1.0%, top 2.0% | lane 0.57%, combine 0.45%; top about 5.4% at placement | `signoff run`; checks/ir_drop.tcl |
-| Power at SS | | lane 40.7 mW (35.5 in its SRAMs), combine 24.5 mW | `signoff run`, bench workload on the final netlist |
-| DRC, LVS, routing | clean | lane and combine pass; top 15,850 router markers after two iterations, DRC and LVS not run | `signoff run` |
+| SLVT share | at most 35% | lane 19.0%, combine 12.6%, top 6.2%, 16.3% overall | `make slvt-share` |
+| Utilization | lane 52%, combine 54% | lane 54.7%, combine 56.7% | `make utilization` |
+| Plain channels | at most 12 um | 2.16 um between partitions, 10.26 um east reserve | `make utilization` |
+| Static IR drop | partition 1.0%, top 2.0% | lane 0.82%, combine 0.45%; top 7.1% from point bumps | `signoff run` |
+| Power at SS | | lane 40.6 mW (35.5 in its SRAMs), combine 24.4 mW | `signoff run`, bench workload on the final netlist |
+| DRC, LVS, routing | clean | lane and combine pass; top 3,644 router markers after four iterations and 223 shorts in LVS | `signoff run` |
 | Routing layers | partitions to M5, top to M7 | partitions M2 to M5, top M2 to M7 | `signoff run`, routing |
-| Size | lane 21,000, combine 18,000, top 13,000 | 25,945 and 22,675 placed cells (with hold buffers) | `signoff run` |
+| Size | lane 21,000, combine 18,000, top 13,000 | 24,048, 21,430 and 18,036 placed cells (with hold buffers and the top's clock delay buffers); 135,658 in all | final layouts |
 | Outline | strip of about 6:1 | 551.664 x 97.2 um (5.68:1) in this pass; 590.976 x 97.2 um (6.08:1) from the final cell area | spec 7.1 and 7.2 |
-| Sign-off | SIGNOFF PASS at every level | lane OPEN (port skew); combine OPEN (port skew, 18 hold paths, 3 slews); top fails routing, slack, clocks and electrical in a partial run | `signoff run`, signoff/pending |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, combine PASS; top fails routing, slack, electrical, clocks, IR drop and LVS | `signoff run`, signoff/pending |
 
 ## What is closed and what is open
 
@@ -60,43 +58,56 @@ size, the testbench (ten runs, passing at every level, every RTL line and
 branch reached, mutants above the bars), the constraints by mode, and the
 flow through synthesis, scan, floorplan, power grid, placement, clock tree,
 global and detailed route, final database, GDS and hand-off views (LEF,
-Liberty per corner, netlist, SPEF, SDC) for the lane and the combine. Both
-route with no router violation and pass DRC, LVS, routing, power, IR drop,
-gate-level simulation and equivalence in `signoff`. The ECO trial has
-measured the moved multicast paths.
+Liberty per corner, netlist, SPEF, SDC) at every level. The lane and the
+combine are signed off. Each SRAM's clock pins hang on a buffer of their
+own, which took the partitions' port skew from 69 and 128 ps to 18 and
+10 ps and cleared the combine's hold and slew misses
+(runs/sram_clock_and_west_region.rst, runs/second_pass.rst). On the final
+netlists the scan flush passes through all 24 chains, the four-state reset
+simulation sees no unknown output, and flat timing, utilization, SLVT share,
+the clock tree and IR drop have been measured by the project's own checks.
+The top's structure, crossings, equivalence, RTL comparison, gate-level
+simulation, bench, coverage and power pass in `signoff`.
 
 Open:
 
-- The top has a first route and GDS, but not a clean one, and no full
-  `signoff` run yet. Its global route overflows (2,122) in the north
-  and south channels, where the multicast FIFOs spread along the channel
-  beside the port registers and the lane outputs bound for the combine. The
-  fix is an RTL change for the next pass: the four FIFOs store the same
-  flits, so moving them into the combine, or one store for each channel's
-  pair of ports, takes most of those cells out of the channels. The
-  first route of the top went on with the overflow, two router iterations
-  (15,850 markers left) and no hold repair on the global route, whose
-  first pass over 1,237 endpoints had not ended after 40 minutes.
+- The top's route is not clean. Holding the register block in the west
+  region took the global route's overflow at placement to 1,047 from
+  6,142 (registers alone) and kept it at 1,176 after the tree, against
+  2,122 in the first pass. The router then stopped after its four
+  iterations with 3,644 markers, most around the combine, where the four
+  multicast FIFOs and their scan hold still crowd the channels. The
+  planned fix is an RTL change: the FIFOs store the same flits, so moving
+  them into the combine, or one store for each channel's pair of ports,
+  takes most of those cells out of the channels.
+- The top's hold is not repaired. A repair after its tree added about
+  6,000 buffers (3,800 on the stream inputs, whose hold against the mean
+  reference register carries the OCV of the whole insertion, and 1,600 on
+  the FIFOs' scan inputs) and raised the global route's overflow to 6,783,
+  so this pass routed without them. Hold misses by up to 105 ps on 1,624
+  endpoints at FF, to be repaired by an ECO stage on the routed database.
+  Setup misses by 92.7 ps on 15 scan-input paths timed in the functional
+  mode, and 51 pins exceed the 0.32 ns slew at SS.
+- The top's clock reaches 406 to 507 ps of insertion at SS against the
+  plan's 350 ps; its own gated branches are balanced by the tree builder
+  with chains of delay buffers, and its early leaves now take delay buffers
+  to meet the mean. The partitions' registers stand 11 to 48 ps after the
+  top's mean, and the top's port registers spread from -57.6 to +53 ps.
 - The top's static drop from point bumps on a 50 um grid per rail reads
-  about 5.4% at placement against its 2.0% share, even with M7 straps at a
-  2.7 um pitch; with solid M6 and M7 it reads 2.2%. The supply model, the
-  share or the supply layers must change (signoff/pending).
-- The top's clock tree reaches about 540 ps of insertion at SS on its
-  routed layout against the plan's 350 ps, and its port registers spread
-  up to 112 ps from the mean, because the tree builder balances its gated branches with
-  delay buffers and the partitions are brought to the top's registers.
-- In the partitions, registers behind clock gates arrive up to 130 ps after
-  the mean, which fails port skew in both and hold on 18 input paths of the
-  combine, and calls for about 4,000 hold buffers in each, so both exceed
-  their utilization targets. The gates of port registers need re-hanging
-  earlier on the tree.
-- Flat timing across the hierarchy, the four-state reset simulation and the
-  scan flush are written (checks/) and seen to fail on their bad inputs, but
-  have run on the placed netlists only (the reset run found the ungated scan
-  outputs, now gated in the top). `make signoff`, which runs them with every
-  level's sign-off, has not been run end to end.
-- The register port (490 ps out) and the scan ports (409 ps out, 321 ps in)
-  exceed 250 ps at placement, though within their own budgets.
+  7.1% on its routed layout against its 2.0% share; with solid M6 and M7
+  it read 2.2% at placement. The supply model, the share or the supply
+  layers must change (signoff/pending).
+- The partitions miss their utilization targets (54.7% and 56.7% against
+  52% and 54%). Most of their hold buffers (1,474 of 2,268 and 1,898 of
+  2,295) sit on scan inputs, because chains are stitched by place before
+  the tree exists; ordering each chain by clock leaf after the tree is the
+  next step.
+- The multicast outputs take 257 to 295 ps on the routed top, over the
+  250 ps that the base layout keeps for the ECO, and the scan inputs take
+  up to 395 ps, within their own budgets.
+- `make signoff` has been run as its parts (each level's `signoff run`,
+  then `make own-checks` on the same build); the one command has not been
+  run from a clean checkout.
 - The ECO revision (`are_top_eco`) is not started; the trial misses the
   moved output paths by 19.7 and 8.4 ps.
 - Three mutants survive that no port of `are_top` can show: a flushed sum
