@@ -28,3 +28,7 @@ top_final_first,are_top,final,-132,-2361,-61,2122,15850,,,route_first_pass.rst
 top_west_registers,are_top,5_place,-951.5,-132270.3,2.1,6142,not routed,2832,16931,sram_clock_and_west_region.rst
 top_west_logic,are_top,5_place,-178.7,-3254.5,2.0,1047,not routed,2860,16937,sram_clock_and_west_region.rst
 top_tree_hold_repair,are_top,7_grt,-277.6,-548.3,-65.8,6783,not routed,,,sram_clock_and_west_region.rst
+lane_second_final,are_lane,final,13.4,0,2.9,0,0,3371,24048,second_pass.rst
+combine_second_final,are_combine,final,7.2,0,2.1,0,0,3255,21430,second_pass.rst
+top_second_grt,are_top,7_grt,-76.8,-127.7,-108.6,1176,not routed,,17529,second_pass.rst
+top_second_final,are_top,final,-92.7,-369.7,-105.0,1176,3644,3052,18036,second_pass.rst

@@ -1,5 +1,5 @@
 =============================
-Second Pass: Partitions
+Second Pass
 =============================
 
 The lane and the combine were built again from their placed databases with
@@ -36,3 +36,35 @@ stitched by place after global placement, before the tree exists, so
 neighbouring flops on different clock leaves meet on a direct output-to-SI
 path that misses hold by the leaves' skew. Ordering each chain by clock leaf
 after the tree is the next step; it was not run in this pass.
+
+Top
+===
+
+The top was built again on the partitions' final views with the register
+block held in the west region, the leaf balance of its tree, no hold repair
+after the tree (runs/sram_clock_and_west_region.rst) and four router
+iterations. The router's own counts per iteration:
+
+====================  ==========  ==========
+Iteration             First pass  Second pass
+====================  ==========  ==========
+Global route overflow 2,122       1,176
+0                     29,933      16,384
+1                     15,850      5,716
+2                     not run     5,242
+3                     not run     3,644
+====================  ==========  ==========
+
+Its full sign-off run fails routing, LVS (223 shorts of the unfinished
+route), slack, electrical, clocks and IR drop, each item listed in
+signoff/pending. Setup misses only on 15 scan-input paths timed in the
+functional mode (-92.7 ps, scan_in[17] to u_lane3/scan_in[1]); hold, never
+repaired, misses by up to 105 ps at FF on 1,624 endpoints. Structure,
+crossings, equivalence, the RTL comparison, gate-level simulation, bench,
+coverage and power pass. The top has 18,036 cells, 6.2% of them SLVT, and
+its register port now reads 261.6 ps out and 167.5 ps in.
+
+The project's own checks ran on the final netlists (``make own-checks``):
+the scan flush passes through all 24 chains, the reset simulation sees no
+unknown output, utilization and SLVT share read as in the tables above, and
+flat timing and the flat clock tree fail as listed in signoff/pending.

@@ -94,8 +94,10 @@ Open:
   to meet the mean. The partitions' registers stand 11 to 48 ps after the
   top's mean, and the top's port registers spread from -57.6 to +53 ps.
 - The top's static drop from point bumps on a 50 um grid per rail reads
-  7.1% on its routed layout against its 2.0% share; with solid M6 and M7
-  it read 2.2% at placement. The supply model, the share or the supply
+  7.1% in `signoff` on its routed layout against its 2.0% share, and 3.2%
+  (VDD) and 3.8% (VSS) in the project's own check, which loads each
+  partition with the power that its sign-off workload measured; with solid
+  M6 and M7 it read 2.2% at placement. The supply model, the share or the supply
   layers must change (signoff/pending).
 - The partitions miss their utilization targets (54.7% and 56.7% against
   52% and 54%). Most of their hold buffers (1,474 of 2,268 and 1,898 of
