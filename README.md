@@ -18,8 +18,8 @@ commit 37cf5b1; the top's layout was built from commit b1f9f43 and signed
 off at the commit that records its figures. Each figure names its run in
 the table. Every level is routed to a GDS with its hand-off views, and
 every level has had a full `signoff` run. The lane and the combine read
-**SIGNOFF PASS**. The top does not: it fails routing, slack, electrical,
-clocks, IR drop and LVS, every item in signoff/pending with its figure,
+**SIGNOFF PASS**. The top does not: it fails routing, DRC, LVS, slack,
+electrical, clocks and IR drop, every item in signoff/pending with its figure,
 because its route was stopped after four router iterations and its hold was
 not repaired in this pass.
 
@@ -43,12 +43,12 @@ propagated clocks and extracted parasitics, from the `signoff` runs.
 | Utilization | lane 52%, combine 54% | lane 54.7%, combine 56.7% | `make utilization` |
 | Plain channels | at most 12 um | 2.16 um between partitions, 10.26 um east reserve | `make utilization` |
 | Static IR drop | partition 1.0%, top 2.0% | lane 0.82%, combine 0.45%; top 7.1% from point bumps | `signoff run` |
-| Power at SS | | lane 40.6 mW (35.5 in its SRAMs), combine 24.4 mW | `signoff run`, bench workload on the final netlist |
-| DRC, LVS, routing | clean | lane and combine pass; top 3,644 router markers after four iterations and 223 shorts in LVS | `signoff run` |
+| Power at SS | | lane 40.6 mW, combine 24.4 mW, whole engine 192.8 mW (SRAMs at 3 mW each) | `signoff run`, bench workload on the final netlist |
+| DRC, LVS, routing | clean | lane and combine pass; top 3,636 router markers after four iterations, 410 DRC markers on 112 of 560 windows, 223 shorts in LVS | `signoff run` |
 | Routing layers | partitions to M5, top to M7 | partitions M2 to M5, top M2 to M7 | `signoff run`, routing |
 | Size | lane 21,000, combine 18,000, top 13,000 | 24,048, 21,430 and 18,036 placed cells (with hold buffers and the top's clock delay buffers); 135,658 in all | final layouts |
 | Outline | strip of about 6:1 | 551.664 x 97.2 um (5.68:1) in this pass; 590.976 x 97.2 um (6.08:1) from the final cell area | spec 7.1 and 7.2 |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, combine PASS; top fails routing, slack, electrical, clocks, IR drop and LVS | `signoff run`, signoff/pending |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, combine PASS; top fails routing, DRC, LVS, slack, electrical, clocks and IR drop | `signoff run`, signoff/pending |
 
 ## What is closed and what is open
 
