@@ -85,3 +85,15 @@ core_clk, core_rst_n     middle of the south edge                       2
 
 The next stepping moves ``mcast0`` and ``mcast1`` to the east edge, toward a
 die-to-die column. That revision is delivered as ``are_top_eco``.
+
+6. Link Timing
+==============
+
+Every stream and multicast pin is constrained against the mean clock arrival
+at the engine's registers, with 375 ps of the period left outside for the
+tile's register and wire, and with no minimum delay outside. The engine
+therefore holds its inputs and outputs for the whole hold window itself, and
+a tile's link register may launch and capture at that mean arrival with no
+hold margin of its own. The register port has 2.25 ns of the 5 ns
+``reg_clk`` period outside in each direction. ``core_rst_n`` and
+``reg_rst_n`` are asynchronous.
