@@ -155,6 +155,7 @@ also needs Rumur (Debian package `rumur`, `make model-deps`).
 | `make views-are_lane` (and `are_combine`, `are_top`) | Flow of one level to its GDS and hand-off views in build/LEVEL/views |
 | `make place-are_lane` (and `cts-`, `grt-`, `route-`, `final-`, `gds-`) | Flow of one level through that stage |
 | `make signoff` | Every level from a clean checkout to its views, `signoff run` of each level, and the project's own checks with their expected failures (outside CI) |
+| `make own-checks` | The project's own checks below with their expected failures, on the final layouts |
 | `make layout-checks`, `make reset-sim`, `make scan-sim` | The project's own checks on the final layouts (`LAYOUT_CHECK_STAGE=place` or `SIM_STAGE=place` for the placed ones) |
 | `make eco-trial` | The top placed and globally routed with `mcast0` and `mcast1` on the east edge |
 | `make model` | Murphi models (outside CI) |
