@@ -545,27 +545,30 @@ register.
 ------------------------------------
 
 The outline that the utilization targets give is derived from each
-partition's final layout (runs/route_first_pass.rst, commit of the README's
-figures). Utilization counts standard cells and taps over the core less the
-SRAMs and their halos, and the core keeps its height of 73.44 um, so only
-the width follows the area. Widths round up to the 0.432 um step, and each
-die adds the 1.08 um core margin at both ends.
+partition's final layout. Utilization counts standard cells and taps over
+the core less the SRAMs and their halos, and the core keeps its height of
+73.44 um, so only the width follows the area. Widths round up to the
+0.432 um step, and each die adds the 1.08 um core margin at both ends. The
+table uses the second pass's final layouts (runs/second_pass.rst), whose
+trees put each SRAM's clock pins on a buffer of their own.
 
 =============  ==============  ======  ============  ============  ==================
 Level          Cells and taps  Target  Core (um2)    Core width    Die (um)
                (um2)                   incl. SRAMs   (um)
 =============  ==============  ======  ============  ============  ==================
-are_lane       3,537.4         52%     8,172.1       111.276       113.616 x 77.760
-are_combine    3,373.6         54%     6,932.1       94.392        96.768 x 77.760
+are_lane       3,399.2         52%     7,906.3       107.657       110.160 x 77.760
+are_combine    3,282.9         54%     6,764.1       92.104        94.608 x 77.760
 =============  ==============  ======  ============  ============  ==================
 
 The SRAMs and their halos take 1,369.4 um2 of a lane's core and 684.7 um2 of
-the combine's. The top then measures 20.304 + 4 x 113.616 + 96.768 +
-4 x 2.16 + 10.8 = 590.976 um by 97.2 um (6.08:1, 57,443 um2), against
-551.664 x 97.2 um (5.68:1) in the first pass. The areas include the 4,170
-(lane) and 3,567 (combine) hold buffers that the clock trees' skew called
-for. A tree with the gated branches balanced needs fewer, so this outline is
-an upper bound until the trees are rebuilt.
+the combine's. The top then measures 20.304 + 4 x 110.160 + 94.608 +
+4 x 2.16 + 10.8 = 574.992 um by 97.2 um (5.92:1, 55,889 um2), against
+551.664 x 97.2 um (5.68:1) as built. The first pass's layouts, with 4,170
+(lane) and 3,567 (combine) hold buffers called for by the skew of their
+trees, gave 113.616 and 96.768 um and a top of 590.976 um (6.08:1,
+runs/route_first_pass.rst). The areas still include 2,268 and 2,295 hold
+buffers, most of them on scan inputs, so this outline is an upper bound
+until the chains are ordered by clock leaf.
 
 7.3 Partitions
 --------------

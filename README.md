@@ -47,7 +47,7 @@ propagated clocks and extracted parasitics, from the `signoff` runs.
 | DRC, LVS, routing | clean | lane and combine pass; top 3,636 router markers after four iterations, 410 DRC markers on 112 of 560 windows, 223 shorts in LVS | `signoff run` |
 | Routing layers | partitions to M5, top to M7 | partitions M2 to M5, top M2 to M7 | `signoff run`, routing |
 | Size | lane 21,000, combine 18,000, top 13,000 | 24,048, 21,430 and 18,036 placed cells (with hold buffers and the top's clock delay buffers); 135,658 in all | final layouts |
-| Outline | strip of about 6:1 | 551.664 x 97.2 um (5.68:1) in this pass; 590.976 x 97.2 um (6.08:1) from the final cell area | spec 7.1 and 7.2 |
+| Outline | strip of about 6:1 | 551.664 x 97.2 um (5.68:1) as built; 574.992 x 97.2 um (5.92:1) from the second pass's final cell area | spec 7.1 and 7.2 |
 | Sign-off | SIGNOFF PASS at every level | lane PASS, combine PASS; top fails routing, DRC, LVS, slack, electrical, clocks and IR drop | `signoff run`, signoff/pending |
 
 ## What is closed and what is open
