@@ -13,15 +13,15 @@ hardened levels: `are_lane` (placed four times), `are_combine` and `are_top`.
 
 ## Status
 
-The partitions' layouts were built from commit e20b2cc and signed off at
-commit 37cf5b1; the top's layout was built from commit b1f9f43 and signed
-off at the commit that records its figures. Each figure names its run in
-the table. Every level is routed to a GDS with its hand-off views, and
-every level has had a full `signoff` run. The lane and the combine read
-**SIGNOFF PASS**. The top does not: it fails routing, DRC, LVS, slack,
-electrical, clocks and IR drop, every item in signoff/pending with its figure,
-because its route was stopped after four router iterations and its hold was
-not repaired in this pass.
+The partitions' layouts were built from commit e20b2cc and the top's from
+commit b1f9f43; their sign-off figures were recorded at commit 3ca954b and
+read again by `make signoff` at this README's commit. Each figure names its
+run in the table. Every level is routed to a GDS with its hand-off views,
+and every level has had a full `signoff` run. The lane and the combine read
+**SIGNOFF PASS**. The top reads SIGNOFF OPEN: it fails routing, DRC, LVS,
+slack, electrical, clocks and IR drop, every item in signoff/pending with
+its figure, because its route was stopped after four router iterations and
+its hold was not repaired in this pass.
 
 The table gives the requirements' targets against what has been measured.
 Timing is at SS (0.63 V, 100 C) for setup and at SS, TT and FF for hold,
@@ -48,7 +48,7 @@ propagated clocks and extracted parasitics, from the `signoff` runs.
 | Routing layers | partitions to M5, top to M7 | partitions M2 to M5, top M2 to M7 | `signoff run`, routing |
 | Size | lane 21,000, combine 18,000, top 13,000 | 24,048, 21,430 and 18,036 placed cells (with hold buffers and the top's clock delay buffers); 135,658 in all | final layouts |
 | Outline | strip of about 6:1 | 551.664 x 97.2 um (5.68:1) as built; 574.992 x 97.2 um (5.92:1) from the second pass's final cell area | spec 7.1 and 7.2 |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, combine PASS; top fails routing, DRC, LVS, slack, electrical, clocks and IR drop | `signoff run`, signoff/pending |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, combine PASS; top OPEN (routing, DRC, LVS, slack, electrical, clocks and IR drop fail, all listed) | `make signoff`, signoff/pending |
 
 ## What is closed and what is open
 
@@ -107,9 +107,13 @@ Open:
 - The multicast outputs take 257 to 295 ps on the routed top, over the
   250 ps that the base layout keeps for the ECO, and the scan inputs take
   up to 395 ps, within their own budgets.
-- `make signoff` has been run as its parts (each level's `signoff run`,
-  then `make own-checks` on the same build); the one command has not been
-  run from a clean checkout.
+- `make signoff` has been run on the built tree, where every stage was up
+  to date and nothing was rebuilt: the lane and the combine read SIGNOFF
+  PASS, the top SIGNOFF OPEN, the reset and scan simulations pass, every
+  own check's failing case fails as it should, and the command exits with
+  an error because flat timing, the flat clock tree, the partitions'
+  utilization and the top's IR drop fail (listed in signoff/pending). It has
+  not been run from a clean checkout, which rebuilds every level first.
 - The ECO revision (`are_top_eco`) is not started; the trial misses the
   moved output paths by 19.7 and 8.4 ps.
 - Three mutants survive that no port of `are_top` can show: a flushed sum
