@@ -14,8 +14,23 @@ make_outline $level
 lassign [die_box] die_left die_bottom die_right die_top
 
 # Partition row
-# West to east at mid-height; x steps keep every partition on the M5 track
-# grid in either orientation.
+# West to east at mid-height. A partition's pins lie on its own M5 tracks,
+# which start 12 nm in from its edge, so a mirrored copy lands half a pitch
+# off the top's tracks at the same x step. Each copy is shifted by what its
+# first signal pin misses the top's grid by.
+set pin_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_partition]]
+lassign [$pin_tracks getGridPatternX 0] track_origin track_count track_step
+
+proc track_offset {inst origin step} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND CLOCK}} continue
+    set box [$iterm getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    return [expr {($origin - $centre) % $step}]
+  }
+  error "[$inst getName] has no signal pin"
+}
+
 set x $west_region_width
 foreach entry $partition_row {
   lassign $entry name master orientation
@@ -25,7 +40,18 @@ foreach entry $partition_row {
   lassign $die_size($master) width height
   set y [expr {round(($die_top - $height) / 2.0 / $outline_step_y) * $outline_step_y}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-  puts [format "partition %-10s %-12s %s at %.3f %.3f" $name $master $orientation $x $y]
+  set offset [track_offset $inst $track_origin $track_step]
+  if {$offset != 0} {
+    set status [$inst getPlacementStatus]
+    lassign [$inst getLocation] left bottom
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$left + $offset}] $bottom
+    $inst setPlacementStatus $status
+  }
+  set pin_offset [track_offset $inst $track_origin $track_step]
+  if {$pin_offset != 0} { error "$name pins stay $pin_offset off the M5 tracks" }
+  puts [format "partition %-10s %-12s %s at %.3f %.3f, shifted %d nm onto the M5 tracks" \
+    $name $master $orientation $x $y $offset]
   set x [expr {$x + $width + $partition_gap}]
   set row_bottom $y
   set row_top [expr {$y + $height}]
