@@ -61,11 +61,80 @@ foreach inst [$block getInsts] {
   lappend partition_pins $iterm
 }
 
+# Clock gate clusters
+# A gate with more registers than a cluster is split by location, each part
+# on a copy of the gate that drives its registers directly. The tree then
+# reaches every gate at the level of its own leaf buffers. With the tree
+# builder's sub-tree below each gate, the 107 registers of a FIFO entry
+# arrived about 90 ps after the ungated leaves, and the balance delayed the
+# whole top by that much.
+proc sink_groups {sinks limit diameter} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && max($width, $height) <= $diameter} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $diameter] \
+    [sink_groups [lrange $sorted $half end] $limit $diameter]]
+}
+
+set gate_master [[ord::get_db] findMaster $clock_gate_master]
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  }
+  $gate swapMaster $gate_master
+  set groups [sink_groups $sinks $clock_gate_sinks $clock_cluster_diameter]
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set group [lindex $groups $index]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group] * $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group] * $dbu}]
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block $gate_master [$gate getName]_copy$index]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block [$gated_net getName]_copy$index]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr gate_copies
+    }
+    $copy setLocation [expr {round($x)}] [expr {round($y)}]
+    $copy setPlacementStatus PLACED
+  }
+}
+puts "clock gates: $gate_copies copies of $clock_gate_master added"
+
 # Top register trees
+# The tree is built on the two clock ports' nets alone, so that each gate
+# drives its registers without a tree of its own. The tree builder takes the
+# gates for macros, which it clusters by four over 210 um unless told
+# otherwise, and the gates' registers then arrived up to 400 ps after the
+# ungated ones. A gate's clock pin takes 2.1 fF, four times a flop's, so
+# its clusters are smaller.
 unset_case_analysis [get_ports scan_en]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets {core_clk reg_clk} -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_max_diameter $clock_cluster_diameter -macro_clustering_size $clock_gate_cluster_size \
+  -macro_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load
 set_case_analysis 0 [get_ports scan_en]
 
 # Trunk to the partitions
@@ -104,6 +173,25 @@ foreach iterm $partition_pins {
   $iterm connect $net
   lappend chains [list $iterm [$block findInst clock_trunk_${name}_0]]
   puts "trunk: $name over [format %.1f $distance] um with [expr {$steps + 1}] buffers"
+}
+
+# Root buffer at the clock pin
+# The pin's driver, a BUFx4 outside, took 79 ps into the seven roots of the
+# tree and the trunk, so one trunk buffer beside the pin drives them all.
+# The tree builder's roots hang on a head buffer of their own, where the
+# balance adds the top's delay.
+set port_iterms [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set root_buffer [add_buffer clock_trunk_root $trunk_buffer $port_x [expr {$trunk_y - 2.0 * $dbu}] $root_net]
+set root_output [[$root_buffer findITerm Y] getNet]
+set top_head [add_buffer clock_trunk_top $trunk_tap_buffer $port_x [expr {$trunk_y + 2.0 * $dbu}] $root_output]
+set top_output [[$top_head findITerm Y] getNet]
+foreach iterm $port_iterms {
+  $iterm disconnect
+  if {[string match clock_trunk_* [[$iterm getInst] getName]]} {
+    $iterm connect $root_output
+  } else {
+    $iterm connect $top_output
+  }
 }
 
 # Trunk buffers legal and fixed
@@ -148,6 +236,7 @@ proc insert_delay {head_inst} {
   global delay_buffer
   set block [ord::get_db_block]
   set input [$head_inst findITerm A]
+  if {$input eq "NULL"} { set input [$head_inst findITerm CLK] }
   set net [$input getNet]
   set count [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clock_delay_*]]
   lassign [$head_inst getLocation] x y
@@ -164,21 +253,26 @@ proc delay_count {gap} {
 }
 
 # Leaf balance
-# The tree builder balances the top's gated branches, which cross the
-# strip, with delay buffers, and leaves the ungated leaves of the port
-# registers up to 112 ps ahead of the registers' mean. Each leaf buffer
-# whose registers arrive more than the tolerance before the mean takes whole
-# delay buffers at its input, so that no leaf overtakes the mean, and the
-# mean is read again after each round. The stream input registers stop short
-# of the mean by a lead, because their inputs, with no minimum delay outside,
-# otherwise missed hold by 30 to 40 ps at FF.
-proc leaf_buffers {} {
+# Every leaf buffer and clock gate that drives registers is a leaf. Leaves
+# that arrive more than the tolerance before the target take whole delay
+# buffers at their clock input, and the target is read again after each
+# round. The target is a high quantile of the leaves' arrivals rather than
+# the latest one, so that one far leaf does not delay the rest. The stream
+# input registers stop short of it by a lead, because their inputs, with no
+# minimum delay outside, otherwise missed hold by 30 to 40 ps at FF.
+proc leaf_cells {} {
   set block [ord::get_db_block]
   set leaves {}
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    if {[string match clock_trunk_* [$inst getName]] || [string match clock_delay_* [$inst getName]]} continue
-    set output [[$inst findITerm Y] getNet]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set output [[$inst findITerm GCLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      if {[string match clock_trunk_* [$inst getName]] || [string match clock_delay_* [$inst getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+    } else {
+      continue
+    }
     if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
     set sinks {}
     foreach iterm [$output getITerms] {
@@ -193,33 +287,49 @@ proc leaf_buffers {} {
   return $leaves
 }
 
-set leaves [leaf_buffers]
-puts "leaf balance: [llength $leaves] leaf buffers"
+proc leaf_lead {sinks} {
+  global leaf_lead_registers leaf_lead_ps
+  foreach pattern $leaf_lead_registers {
+    if {[string match $pattern [lindex [split [lindex $sinks 0] /] 0]]} { return $leaf_lead_ps }
+  }
+  return 0.0
+}
+
+proc leaf_arrival_ps {sinks} {
+  set sum 0.0
+  set timed 0
+  foreach pin $sinks {
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+    if {![dict exists $times core_clk SS]} continue
+    set sum [expr {$sum + [dict get $times core_clk SS] * 1e12}]
+    incr timed
+  }
+  # Leaves of reg_clk take no part.
+  if {$timed == 0} { return "" }
+  return [expr {$sum / $timed}]
+}
+
+set leaves [leaf_cells]
+puts "leaf balance: [llength $leaves] leaves"
 for {set round 0} {$round < $leaf_balance_rounds} {incr round} {
   estimate_parasitics -placement
-  set top_mean [mean_clock_arrival core_clk SS]
+  sta::worst_slack_cmd max
+  set arrivals {}
+  set aims {}
+  foreach leaf $leaves {
+    set arrival [leaf_arrival_ps [lindex $leaf 1]]
+    lappend arrivals $arrival
+    if {$arrival ne ""} { lappend aims [expr {$arrival + [leaf_lead [lindex $leaf 1]]}] }
+  }
+  set aims [lsort -real $aims]
+  set target [lindex $aims [expr {int($leaf_balance_quantile * ([llength $aims] - 1))}]]
   set inserted 0
   set early 0
   for {set index 0} {$index < [llength $leaves]} {incr index} {
     lassign [lindex $leaves $index] head sinks
-    set sum 0.0
-    set timed 0
-    foreach pin $sinks {
-      set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
-      if {![dict exists $times core_clk SS]} continue
-      set sum [expr {$sum + [dict get $times core_clk SS] * 1e12}]
-      incr timed
-    }
-    # Leaves of reg_clk take no part.
-    if {$timed == 0} continue
-    set target $top_mean
-    foreach pattern $leaf_lead_registers {
-      if {[string match $pattern [lindex [split [lindex $sinks 0] /] 0]]} {
-        set target [expr {$top_mean - $leaf_lead_ps}]
-      }
-    }
-    set gap [expr {$target - $sum / $timed}]
-    set count [delay_count $gap]
+    set arrival [lindex $arrivals $index]
+    if {$arrival eq ""} continue
+    set count [delay_count [expr {$target - [leaf_lead $sinks] - $arrival}]]
     if {$count > 0} { incr early }
     for {set buffer 0} {$buffer < $count} {incr buffer} {
       set head [insert_delay $head]
@@ -227,15 +337,9 @@ for {set round 0} {$round < $leaf_balance_rounds} {incr round} {
     }
     lset leaves $index 0 $head
   }
-  puts [format "leaf balance %d: mean %.1f ps, %d leaves early, %d delay buffers" $round $top_mean $early $inserted]
+  puts [format "leaf balance %d: leaves %.1f to %.1f ps, target %.1f ps, %d leaves early, %d delay buffers" \
+    $round [lindex $aims 0] [lindex $aims end] $target $early $inserted]
   if {$inserted == 0} break
-}
-
-# The head of the top's own tree is the tree builder's root buffer.
-set top_head ""
-foreach iterm [$root_net getITerms] {
-  set inst [$iterm getInst]
-  if {![string match clock_trunk_* [$inst getName]]} { set top_head $inst }
 }
 
 for {set round 0} {$round < $balance_rounds} {incr round} {
@@ -272,6 +376,10 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 puts [format "balanced: top %.1f ps, partitions %s ps" [mean_clock_arrival core_clk SS] \
   [join [lmap chain $chains {format %.1f [partition_arrival_ps [lindex $chain 0]]}] " "]]
+
+# Scan chains by clock leaf
+source $flow_dir/scan_order.tcl
+order_chains_by_leaf $out_dir/scan_chains.txt $out_dir/scan_chains_cts.txt
 
 # Timing repair on the built tree
 read_constraints

@@ -20,8 +20,17 @@ set top_hold_repair     0
 set hold_buffer_percent 60
 
 # Leaf balance of the top's own registers: rounds of whole delay buffers
-# ahead of the leaf buffers that arrive more than the balance tolerance
-# before the registers' mean
-set leaf_balance_rounds 4
+# ahead of the leaf buffers and gates that arrive more than the balance
+# tolerance before the target quantile of all leaves
+set leaf_balance_rounds   4
+set leaf_balance_quantile 0.9
 set leaf_lead_ps        20.0
 set leaf_lead_registers {lane_in_flit* stream*.u_port.lane_valid*}
+
+# Clock gates
+# Every top gate drives at most this many registers within the cluster
+# diameter, on this cell, and the tree reaches the gates in clusters of its
+# own size
+set clock_gate_master       ICGx4_ASAP7_75t_L
+set clock_gate_sinks        32
+set clock_gate_cluster_size 8
