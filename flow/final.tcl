@@ -7,7 +7,7 @@ source $flow_dir/settings/grt.tcl
 
 set final_dir $out_dir/final
 file mkdir $final_dir
-read_db $out_dir/8_route.odb
+read_db $::env(ROUTED_DB)
 
 global_connect
 check_placement -verbose
