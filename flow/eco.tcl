@@ -47,18 +47,79 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# The repair works on placement estimates: on the global route that the
-# incremental router rebuilt, the repair stopped at a 94-pin net whose route
-# reached one pin (RSZ-0074). The routed figures above and the final report
-# judge its result.
+# The repair works on placement estimates: on the routes of an incremental
+# global route it stopped at a 94-pin net whose route reached one pin
+# (RSZ-0074), and at pins that no segment reached (GRT-0703). The routed
+# figures above and the final report judge its result.
 remove_fillers
-global_route -start_incremental
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+# Long top nets get repeaters first: the scan inputs cross up to 500 um of
+# the strip to the far lane, and the repair after the tree left one buffer
+# driving 250 um of them.
+repair_design -max_wire_length $eco_max_wire_um -max_utilization [expr {$max_utilization($level) * 100}]
 repair_timing -setup -setup_margin $eco_setup_margin_ps -max_buffer_percent $eco_buffer_percent \
   -max_utilization [expr {$max_utilization($level) * 100}]
-repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_buffer_percent \
-  -max_utilization [expr {$max_utilization($level) * 100}]
+
+# Hold by delay chains
+# repair_timing -hold had not finished its first pass over 2,735 endpoints
+# after 15 minutes, so each endpoint that misses hold at SS or FF gets a
+# chain of delay buffers at its pin, as long as its miss calls for and its
+# setup slack at SS allows. Rounds repeat on the endpoints that still miss.
+# The buffers are made in the database directly: insert_buffer took over a
+# second each.
+# Slacks in the SDC's unit, ps
+proc endpoint_slacks {path_delay corner limit_ps} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -path_delay $path_delay -scenes $corner -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $limit_ps] {
+    set pin [get_property $path endpoint]
+    dict set slacks [get_full_name $pin] [list $pin [get_property $path slack]]
+  }
+  return $slacks
+}
+
+set hold_master [[ord::get_db] findMaster $eco_hold_buffer]
+set chain_buffers 0
+for {set round 0} {$round < $eco_hold_rounds} {incr round} {
+  set needed [dict create]
+  foreach corner {SS FF} {
+    dict for {name found} [endpoint_slacks min $corner $eco_hold_margin_ps] {
+      lassign $found pin slack
+      set count [expr {int(ceil(($eco_hold_margin_ps - $slack) / $eco_hold_step_ps($corner)))}]
+      if {![dict exists $needed $name] || [lindex [dict get $needed $name] 1] < $count} {
+        dict set needed $name [list $pin $count]
+      }
+    }
+  }
+  if {![dict size $needed]} break
+  set setup [endpoint_slacks max SS 1000]
+  set limited 0
+  dict for {name found} $needed {
+    lassign $found pin count
+    if {[dict exists $setup $name]} {
+      set room [expr {int(floor(([lindex [dict get $setup $name] 1] - $eco_setup_margin_ps) / $eco_setup_step_ps))}]
+      if {$room < $count} { set count [expr {max(0, $room)}]; incr limited }
+    }
+    if {[string first / $name] < 0} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [odb::dbInst_create $block $hold_master hold_chain_$chain_buffers]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block hold_chain_net_$chain_buffers]
+      set driven [$iterm getNet]
+      $iterm disconnect
+      [$buffer findITerm A] connect $driven
+      [$buffer findITerm Y] connect $net
+      $iterm connect $net
+      incr chain_buffers
+    }
+  }
+  estimate_parasitics -placement
+  puts "hold round $round: [dict size $needed] endpoints, $chain_buffers buffers in all, $limited held back by setup"
+}
 
 # Legalize the new cells only
 # Cells that the repair left alone are locked, so that only new and resized
@@ -82,9 +143,10 @@ foreach inst $locked {
 # Every net whose pins changed, or whose cells moved or were resized, loses
 # its wires and is routed again.
 set moved [dict create]
+set added 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name]} continue
+  if {![dict exists $cells_before $name]} { incr added; continue }
   if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     dict set moved $name 1
   }
@@ -105,10 +167,13 @@ foreach net [$block getNets] {
   }
   if {$changed} { incr rewired }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added,\
+puts "eco: $added cells added,\
   [dict size $moved] moved or resized, $rewired nets routed again"
 
-global_route -end_incremental {*}$global_route_options \
+# Guides for every net come from a fresh global route. The incremental one
+# had not ended after 15 minutes on 13,000 changed nets. The router keeps the
+# wires of the nets left whole.
+global_route -congestion_iterations $congestion_iterations {*}$global_route_options -verbose \
   -congestion_report_file $out_dir/reports/8_eco_congestion.rpt
 detailed_route -droute_end_iter $eco_droute_end_iteration -output_drc $out_dir/reports/8_eco_drc.rpt \
   -save_guide_updates -verbose 1

@@ -9,5 +9,16 @@ set eco_setup_margin_ps 5
 set eco_hold_margin_ps  10
 set eco_buffer_percent  20
 
+# Repeater spacing on long top nets
+set eco_max_wire_um 80
+
+# Hold chains: the delay one buffer adds at each corner, as first assumed,
+# and at SS against setup
+set eco_hold_buffer        BUFx2_ASAP7_75t_R
+set eco_hold_step_ps(SS)   24.0
+set eco_hold_step_ps(FF)   14.0
+set eco_setup_step_ps      26.0
+set eco_hold_rounds        3
+
 # The router starts from the routed wiring and stops after these iterations
 set eco_droute_end_iteration 10
