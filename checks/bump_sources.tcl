@@ -11,16 +11,16 @@ file mkdir $report_dir
 
 # Bump grid
 # Each rail's bumps lie on a 50 um grid centred on the core, the VSS
-# columns 25 um east of the VDD columns. Every bump feeds the nearest M7
-# strap of its rail at the same height.
+# columns 25 um east of the VDD columns. A bump lands on a pad of 16 um,
+# whose via stack reaches every M7 strap of its rail beneath it, so each
+# bump feeds those straps at its own height.
 set bump_pitch   50.0
+set bump_pad     16.0
 set bump_layer   M7
 set supply_volts 0.63
 
 # The grid analysis feeds every node inside a square of this side around a
-# source. A 1 um square keeps each bump to one feed point, as the sign-off
-# table gives it. A larger square joins more strap nodes to each bump and
-# reads less drop.
+# feed point, so that each point reaches one strap.
 set bump_size 1.0
 
 set db [open_level_database are_top]
@@ -65,17 +65,18 @@ foreach net [list $power_net $ground_net] offset [list 0.0 $half] {
   foreach column $columns {
     set x [expr {$column + $offset}]
     foreach y $rows {
-      set best ""
+      set fed 0
       foreach strap $straps($net) {
         lassign $strap strap_x low high
-        if {$y < $low || $y > $high} continue
-        if {$best eq "" || abs($strap_x - $x) < abs([lindex $best 0] - $x)} { set best $strap }
+        if {$y < $low || $y > $high || abs($strap_x - $x) > $bump_pad / 2.0} continue
+        lappend bumps [list $net [format %.3f $strap_x] [format %.3f $y]]
+        incr fed
       }
-      if {$best eq ""} { error "no $net strap at y $y" }
-      lappend bumps [list $net [format %.3f [lindex $best 0]] [format %.3f $y]]
+      if {$fed == 0} { error "no $net strap under the bump at $x $y" }
     }
   }
 }
+set bumps [lsort -real -index 1 [lsort -unique $bumps]]
 
 # Source files for the power grid analysis, one per rail: x, y, size, volts
 foreach net [list $power_net $ground_net] volts [list $supply_volts 0.0] {
@@ -93,7 +94,8 @@ lappend toml "# ================================================================
 lappend toml "# are_top.power.toml  Bump feed points of the top, generated"
 lappend toml "# ============================================================================"
 lappend toml "# Written by checks/bump_sources.tcl (make bump-sources) from the top database. Do not edit."
-lappend toml "# $bump_pitch um grid per rail, VSS columns offset by $half um."
+lappend toml "# $bump_pitch um grid per rail, VSS columns offset by $half um, each bump on a $bump_pad um pad"
+lappend toml "# that feeds every $bump_layer strap of its rail beneath it."
 lappend toml ""
 lappend toml "\[power\]"
 foreach net [list $power_net $ground_net] {

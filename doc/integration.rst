@@ -56,13 +56,15 @@ Each reset must be held low for at least three ``reg_clk`` periods.
 4. Power Feed
 =============
 
-The engine is fed from the die's bumps. The top's analysis models each bump
-as one source point on its M7 straps, with each rail's bumps on a 50 um grid
-(signoff/are_top.power.toml). The 3% static drop is shared as 1.0% inside a
-partition and 2.0% in the top, with 3 mW for each SRAM. The top's M6 and M7
-straps do not reach the 2.0% from point bumps (runs/route_first_pass.rst and
-the README), so the die's bump plan and the engine's grid must be settled
-together.
+The engine is fed from the die's bumps, each rail's on a 50 um grid. The
+top's analysis assumes that a bump lands on a pad of 16 um whose via stack
+reaches every M7 strap of its rail beneath it, and feeds each of those
+straps at the bump's height (signoff/are_top.power.toml, six straps a bump).
+The die's upper metal must give each bump that reach. The 3% static drop is
+shared as 1.0% inside a partition and 2.0% in the top, with 3 mW for each
+SRAM. The top's M6 and M7 straps do not reach the 2.0% even so (the README
+gives the figure), so the die's bump plan and the engine's grid must be
+settled together.
 
 5. Pin Plan
 ===========
