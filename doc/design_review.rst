@@ -158,7 +158,8 @@ testbench (``+test=NAME``).
      - In the top's analysis each partition's M5 supply pins carry its
        measured power at SS, including 3 mW for each SRAM, and the run
        fails if a partition has no load.
-     - Top IR-drop script (not built yet)
+     - Own IR-drop check of the top (``make ir-drop``), seen to fail on a
+       top loaded without partition power
    * - S6
      - A multicast port enabled again in mid-round delivered the tail of a
        round, with its end bit, as if it were the whole round.

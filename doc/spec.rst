@@ -465,7 +465,10 @@ Chains            Level
 ================  ==================
 
 No chain crosses between ``core_clk`` and ``reg_clk``. Chains are stitched by
-location after global placement. A scan flip-flop's output is inverted (QN),
+location after global placement. Once the top's tree is built, each of its
+chains keeps its flip-flops but visits all flip-flops of one clock leaf in
+one run, in the order in which the chain first reached that leaf, because a
+direct output-to-input hop between two leaves misses hold by their skew. A scan flip-flop's output is inverted (QN),
 which the scan shift simulation allows for. Every ``scan_out`` port of the top
 is the AND of its chain's last output and ``scan_en``, so it is 0 in the
 functional mode. Most chains end on data flip-flops without a reset, and an
@@ -493,8 +496,10 @@ reg_clk        5.0 ns       10 ns        Asynchronous to core_clk
 
 The partitions' outlines hold their placed cell area at the utilization
 targets (lane 52%, combine 54%), and their common height is chosen so that the
-strip comes out near 6:1. Widths and places are multiples of 0.432 um. The
-partitions stand in one row at mid-height, 2.16 um apart, from west to east
+strip comes out near 6:1. Widths and places are multiples of 0.432 um. A
+partition's pins lie on its own M5 tracks, 12 nm in from its edge, so a
+mirrored lane is shifted 24 nm east to bring its pins onto the top's tracks.
+The partitions stand in one row at mid-height, 2.16 um apart, from west to east
 ``u_lane0``, ``u_lane1``, ``u_combine``, ``u_lane2``, ``u_lane3``. The table
 gives the regions, as placed in the run recorded in runs/top_place.rst.
 
@@ -619,28 +624,47 @@ input paths. This lead adds about 50 ps to the SRAM read path and covers most
 of the SRAM's 50 ps input hold. At FF the lead shrinks to about half, so SRAM
 inputs get hold buffers.
 
-In the top, the partitions' clock pins are taken off the tree, and the tree
-builder builds the top's own register trees. It balances the gated branches
-that cross the strip with delay buffers, and left the ungated leaves of the
-port registers up to 112 ps ahead of the registers' mean; each leaf buffer
-more than 8 ps ahead of the mean therefore takes whole delay buffers (BUFx2)
-at its input, in rounds that read the mean again. A trunk of repeaters
-(BUFx16f every 60 um along the south channel, ending in a BUFx12f tap) runs
-from the clock pin to each partition's clock pin. Its wires are planned at
-double width and spacing, but the top's route takes them on default rules,
-because under overflow the global router drops the wide rules one net at a
-time with thirty more passes each. A partition's registers then arrive at its
-pin's arrival plus its own insertion, which its SS timing view records. Delay
-buffers at the head of each trunk chain, or of the top's own tree, bring the
-partitions' registers and the top's to within 8 ps of each other at SS, and
-flat timing across the levels holds the result. ``reg_clk`` has a small tree of its own in the west
-region.
+In the top, the partitions' clock pins are taken off the tree first. Each
+clock gate of the top is then split by location into copies (ICGx4), so that
+every copy drives at most 32 registers within 40 um directly and no gate
+needs a tree of its own. Below an unsplit gate, the tree builder's sub-tree
+put the 107 registers of a multicast FIFO entry about 90 ps behind the
+ungated leaves. The tree builder then builds the trees on the two clock
+ports' nets alone. It takes the gates for macros and gives them a tree of
+their own, in clusters of eight, since a gate's clock pin takes 2.1 fF,
+four times a flip-flop's. These clusters ignore their diameter, and one leaf
+buffer drove eight stream gates over 140 um of the south channel, which
+makes those stream registers the latest leaves of the top. Splitting such
+leaf buffers by place, or hanging the gates on the register tree's leaves,
+loaded the levels above and delayed the whole top by 20 to 40 ps, so
+neither is done.
+
+A trunk buffer beside the clock pin drives the trunk chains and a head
+buffer for the top's own tree, because the pin's outside driver took 79 ps
+into the seven roots of the tree and the trunk. Every leaf buffer and clock
+gate that drives registers is a leaf. A leaf more than 8 ps ahead of the
+90th percentile of all leaves takes whole delay buffers (BUFx2) at its
+clock input, in rounds that read the arrivals again, and the stream input
+registers stop 20 ps short of it. A trunk of repeaters (BUFx16f every 60 um
+along the south channel, ending in a BUFx12f tap) runs from the clock pin to
+each partition's clock pin. Its wires are planned at double width and
+spacing, but the top's route takes them on default rules, because under
+overflow the global router drops the wide rules one net at a time with
+thirty more passes each. A partition's registers then arrive at its pin's
+arrival plus its own insertion, which its SS timing view records. Delay
+buffers at the head of each trunk chain, or ahead of the top's head buffer,
+bring the partitions' registers and the top's to within 8 ps of each other
+at SS, and flat timing across the levels holds the result. ``reg_clk`` has
+a small tree of its own in the west region.
 
 Each partition has M1 and M2 follow-pin rails and M5 straps, with its supply
 pins on M5, and a macro grid that joins the SRAMs' M4 supply pins to M5. The
 top adds M6 and M7 straps over the whole strip and joins the partitions' M5
 pins from M6. The 3% static drop is shared as 1.0% inside a partition and
-2.0% in the top, because the drops of the levels add. The top's analysis loads
+2.0% in the top, because the drops of the levels add. The top is fed from
+the die's bumps, each rail's on a 50 um grid. A bump lands on a pad of
+16 um whose via stack reaches every M7 strap of its rail beneath it, so the
+analysis feeds each of those straps at the bump's height. The top's analysis loads
 each partition's supply pins with that partition's power at SS, including
 3 mW for each SRAM.
 

@@ -123,7 +123,7 @@ for {set round 0} {$round < $eco_hold_rounds} {incr round} {
 
 # Legalize the new cells only
 # Cells that the repair left alone are locked, so that only new and resized
-# cells move and the routed wiring around them stays valid.
+# cells move and the tree and the timed placement stay as they were.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -139,9 +139,11 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Rewire what changed
-# Every net whose pins changed, or whose cells moved or were resized, loses
-# its wires and is routed again.
+# Route again
+# Every signal net loses its wires and is routed again on fresh guides. With
+# only the changed nets' wires removed, the router's first iteration
+# counted 280,000 markers against the wires that it kept; an incremental
+# global route had not ended after 15 minutes on 13,000 changed nets.
 set moved [dict create]
 set added 0
 foreach inst [$block getInsts] {
@@ -151,28 +153,20 @@ foreach inst [$block getInsts] {
     dict set moved $name 1
   }
 }
-set rewired 0
+set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  set changed [expr {![dict exists $pins_before $name]
-    || [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} { set changed 1; break }
-    }
+  if {![dict exists $pins_before $name]
+      || [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+    incr changed
   }
-  if {$changed && [$net getWire] ne "NULL"} {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  if {$changed} { incr rewired }
 }
-puts "eco: $added cells added,\
-  [dict size $moved] moved or resized, $rewired nets routed again"
+puts "eco: $added cells added, [dict size $moved] moved or resized, $changed nets changed"
 
-# Guides for every net come from a fresh global route. The incremental one
-# had not ended after 15 minutes on 13,000 changed nets. The router keeps the
-# wires of the nets left whole.
 global_route -congestion_iterations $congestion_iterations {*}$global_route_options -verbose \
   -congestion_report_file $out_dir/reports/8_eco_congestion.rpt
 detailed_route -droute_end_iter $eco_droute_end_iteration -output_drc $out_dir/reports/8_eco_drc.rpt \

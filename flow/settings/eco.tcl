@@ -20,5 +20,5 @@ set eco_hold_step_ps(FF)   14.0
 set eco_setup_step_ps      26.0
 set eco_hold_rounds        3
 
-# The router starts from the routed wiring and stops after these iterations
+# The router routes every net again and stops after these iterations
 set eco_droute_end_iteration 10
