@@ -32,3 +32,4 @@ lane_second_final,are_lane,final,13.4,0,2.9,0,0,3371,24048,second_pass.rst
 combine_second_final,are_combine,final,7.2,0,2.1,0,0,3255,21430,second_pass.rst
 top_second_grt,are_top,7_grt,-76.8,-127.7,-108.6,1176,not routed,,17529,second_pass.rst
 top_second_final,are_top,final,-92.7,-369.7,-105.0,1176,3644,3052,18036,second_pass.rst
+lane_chains_by_leaf_trial,are_lane,7_grt,14.7,0,6.0,0,not routed,3311,22840,lane_chains_by_leaf.rst
