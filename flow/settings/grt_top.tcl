@@ -22,9 +22,7 @@ set clock_ndr             0
 set grt_hold_repair 0
 
 # Detailed route
-# With the register block held in the west region, the placed top's global
-# route overflows about 1,000 times, against 2,122 at the first pass's
-# global route after the tree. That pass's first router iteration took about
-# an hour and the next 25 minutes at eight threads, so this pass stops after
-# four iterations and reports the markers that remain.
-set droute_end_iteration 3
+# The second pass stopped after four iterations with 3,644 markers, most of
+# them at the pins of the mirrored lanes, which stood half a track off the
+# top's M5 grid. With those pins on track the router gets eight iterations.
+set droute_end_iteration 7
