@@ -33,3 +33,6 @@ combine_second_final,are_combine,final,7.2,0,2.1,0,0,3255,21430,second_pass.rst
 top_second_grt,are_top,7_grt,-76.8,-127.7,-108.6,1176,not routed,,17529,second_pass.rst
 top_second_final,are_top,final,-92.7,-369.7,-105.0,1176,3644,3052,18036,second_pass.rst
 lane_chains_by_leaf_trial,are_lane,7_grt,14.7,0,6.0,0,not routed,3311,22840,lane_chains_by_leaf.rst
+top_third_grt,are_top,7_grt,-156.5,-421.2,-114.0,1148,not routed,,,third_pass_top.rst
+top_third_route,are_top,8_route,,,,1148,699,,,third_pass_top.rst
+top_third_eco_final,are_top,final,-166.7,-2372,-74.5,1363,619,3381,21704,third_pass_top.rst
