@@ -112,8 +112,12 @@ mostly end-of-line keep-outs and shorts on M2 to M5.
 Sign-off and own checks
 =======================
 
-The top's full ``signoff`` run on the third pass's layout reads SIGNOFF
-OPEN. Lock, design, bench, coverage, mutants, gate-level simulation, size,
+The top's full ``signoff`` run on the third pass's layout read SIGNOFF FAIL
+on its record check alone, because runs/signoff.csv still held the second
+pass's figures (setup, hold and cell area). With the new figures recorded,
+a run of lock, design, bench, placement, routing, power, slack and record
+passes the record check, and every other failure is listed in
+signoff/pending, so the top stands OPEN. Lock, design, bench, coverage, mutants, gate-level simulation, size,
 equivalence, RTL comparison, structure, crossings, placement, macros, grid,
 power, corners, parasitics, constraints and exceptions pass. The table sets
 the failing items against the second pass (runs/second_pass.rst).
@@ -122,7 +126,7 @@ the failing items against the second pass (runs/second_pass.rst).
 Item                           Second pass                 Third pass
 =============================  ==========================  ==========================
 Router markers                 3,636                       619
-DRC                            410 markers                 DRC_CELL
+DRC                            410 markers                 125 markers
 LVS shorts                     223                         79
 Setup at SS                    -92.7 ps, 15 endpoints      -166.7 ps, 44 endpoints
 Hold at FF                     -105.0 ps, 1,624 endpoints  -74.5 ps, 716 endpoints
