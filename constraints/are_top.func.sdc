@@ -92,6 +92,13 @@ set_input_delay  {*}$reg_outside  -min 0.0                         $scan_reg_inp
 set_output_delay {*}$reg_outside  -max [expr {0.5 * $reg_period}]  $scan_reg_outputs
 set_output_delay {*}$reg_outside  -min 0.0                         $scan_reg_outputs
 
+# This mode holds scan_en at 0, so every scan flip-flop takes its functional
+# input and no scan input reaches a register's state; the scan inputs are
+# timed in the shift mode only. The bench changes them at random in every
+# functional run, on the RTL and on the netlists, where a path from them
+# would show as a wrong result.
+set_false_path -from [get_ports {scan_in[*]}]
+
 # ----------------------------------------------------------------------------
 # Resets and clock crossings
 # ----------------------------------------------------------------------------

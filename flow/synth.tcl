@@ -36,6 +36,12 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $level
 
+# A register declared with the keep attribute is a copy by design (the core
+# reset's distribution stage): its flop takes the attribute too, so that
+# synthesis does not merge the copies into one.
+yosys proc
+yosys setattr -set keep 1 w:* a:keep %i {%ci1:+$dff[Q]} w:* %d
+
 # A black box from read_slang carries every parameter of its module, local
 # ones too, on the instance. The blocks take no override, and the netlist
 # reader of OpenROAD rejects them, so they are removed.

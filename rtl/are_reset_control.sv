@@ -2,12 +2,14 @@
 // are_reset_control.sv  Reset synchronizers and core reset distribution
 // ============================================================================
 
-module are_reset_control (
+module are_reset_control #(
+  parameter int COPIES = 26
+) (
   input  logic core_clk,
   input  logic core_rst_n,
   input  logic reg_clk,
   input  logic reg_rst_n,
-  output logic core_reset_n,
+  output logic [COPIES-1:0] core_reset_n,
   output logic reg_reset_n,
   output logic core_reset_reg_n
 );
@@ -22,9 +24,17 @@ module are_reset_control (
     .q       (core_reset_synced_n)
   );
 
-  // One stage that feeds every partition and the top's own core logic
-  always_ff @(posedge core_clk) begin
-    core_reset_n <= core_reset_synced_n;
+  // Distribution stage, one copy for each group of loads
+  // The copies are one register each, kept apart by synthesis, so that each
+  // is placed among its own loads and no single register's net crosses the
+  // strip in the cycle after it. Every copy takes the same value in every
+  // cycle.
+  for (genvar c = 0; c < COPIES; c++) begin : copy
+    (* keep *) logic reset_n;
+    always_ff @(posedge core_clk) begin
+      reset_n <= core_reset_synced_n;
+    end
+    assign core_reset_n[c] = reset_n;
   end
 
   // Register domain

@@ -88,11 +88,15 @@ module are_top (
   // Resets
   // ==========================================================================
 
-  logic core_reset_n;
+  // Copies of the core reset: [15:0] stream ports, [19:16] lanes,
+  // [20] combine, [24:21] multicast ports, [25] round control and registers
+  logic [25:0] core_reset_n;
   logic reg_reset_n;
   logic core_reset_reg_n;
 
-  are_reset_control u_reset_control (
+  are_reset_control #(
+    .COPIES (26)
+  ) u_reset_control (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
     .reg_clk          (reg_clk),
@@ -186,7 +190,7 @@ module are_top (
 
     are_stream_port u_port (
       .core_clk      (core_clk),
-      .core_reset_n  (core_reset_n),
+      .core_reset_n  (core_reset_n[s]),
       .scan_en       (scan_en),
       .stream_valid  (stream_valid[s]),
       .stream_flit   (stream_flit[64*s +: 64]),
@@ -215,7 +219,7 @@ module are_top (
 
   are_lane u_lane0 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_reset_n),
+    .core_rst_n   (core_reset_n[16]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[7:4]),
     .scan_out     (scan_out[7:4]),
@@ -236,7 +240,7 @@ module are_top (
 
   are_lane u_lane1 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_reset_n),
+    .core_rst_n   (core_reset_n[17]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[11:8]),
     .scan_out     (scan_out[11:8]),
@@ -257,7 +261,7 @@ module are_top (
 
   are_lane u_lane2 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_reset_n),
+    .core_rst_n   (core_reset_n[18]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[15:12]),
     .scan_out     (scan_out[15:12]),
@@ -278,7 +282,7 @@ module are_top (
 
   are_lane u_lane3 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_reset_n),
+    .core_rst_n   (core_reset_n[19]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[19:16]),
     .scan_out     (scan_out[19:16]),
@@ -310,7 +314,7 @@ module are_top (
 
   are_combine u_combine (
     .core_clk     (core_clk),
-    .core_rst_n   (core_reset_n),
+    .core_rst_n   (core_reset_n[20]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[23:20]),
     .scan_out     (scan_out[23:20]),
@@ -341,7 +345,7 @@ module are_top (
   for (genvar p = 0; p < 4; p++) begin : mcast
     are_mcast_port u_port (
       .core_clk     (core_clk),
-      .core_reset_n (core_reset_n),
+      .core_reset_n (core_reset_n[21+p]),
       .scan_en      (scan_en),
       .push         (flit_valid[p]),
       .push_body    (flit_body),
@@ -380,7 +384,7 @@ module are_top (
 
   are_round_control u_round_control (
     .core_clk      (core_clk),
-    .core_reset_n  (core_reset_n),
+    .core_reset_n  (core_reset_n[25]),
     .scan_en       (scan_en),
     .stream_enable (stream_enable),
     .round_done    (round_done),
@@ -413,7 +417,7 @@ module are_top (
     .reg_rdata        (reg_rdata),
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
-    .core_reset_n     (core_reset_n),
+    .core_reset_n     (core_reset_n[25]),
     .scan_en          (scan_en),
     .access_valid     (access_valid),
     .access_write     (access_write),
@@ -424,7 +428,7 @@ module are_top (
 
   are_register_block u_register_block (
     .core_clk          (core_clk),
-    .core_reset_n      (core_reset_n),
+    .core_reset_n      (core_reset_n[25]),
     .scan_en           (scan_en),
     .access_valid      (access_valid),
     .access_write      (access_write),

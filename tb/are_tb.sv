@@ -65,6 +65,15 @@ module are_tb;
     forever #2.5 reg_clk = ~reg_clk;
   end
 
+  // The functional mode holds scan_en at 0, and the scan inputs must then
+  // reach no state: they change at random on every falling core clock edge
+  // of every run, netlists included, so that any path from them shows as a
+  // wrong result. Their own seed leaves the stimulus's random sequence as
+  // it was.
+  always @(negedge core_clk) begin
+    scan_in <= 24'($random(scan_seed));
+  end
+
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
     core_low_cycles <= core_rst_n ? 0 : core_low_cycles + 1;
@@ -96,6 +105,7 @@ module are_tb;
   logic         scan_en   = 1'b0;
   logic [23:0]  scan_in   = 24'h0;
   logic [23:0]  scan_out;
+  integer       scan_seed = 24;
 
   are_top dut (
     .core_clk   (core_clk),

@@ -56,7 +56,7 @@ set stream_box_margin 6.0
 # West region
 # Instances held west of the partition row, by name: the register port, the
 # register block with the stream table, and the reset synchronizers.
-set west_region_instances {u_register_port.* u_register_block.* u_reset_control.*}
+set west_region_instances {u_register_port.* u_register_block.* u_reset_control.u_*}
 # Ports on the west edge whose nets count as the region's own when the
 # placement gathers the logic between those registers
 set west_region_ports {reg_*}
