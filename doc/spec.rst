@@ -414,10 +414,15 @@ request was passed on.
 ``core_rst_n`` and ``reg_rst_n`` are asynchronous inputs, each synchronized in
 its own domain by a two-stage synchronizer that asserts at once and releases
 on the clock. The synchronized core reset reaches every partition through one
-register in the top and one at the partition input. The top's own core logic takes
-its reset from the same top register, so it leaves reset one cycle before
-the partitions. All other registers reset
-synchronously. The core reset also clears, asynchronously, the register side's
+distribution register in the top and one at the partition input. The top's own
+core logic takes its reset from the same distribution stage, so it leaves
+reset one cycle before the partitions. The distribution stage is 26 copies of
+one register, which take the same value in every cycle and which synthesis
+keeps apart: one for each stream port, each lane, the combine and each
+multicast port, and one for the round control and the registers. Each copy
+is placed among its own loads, because a single register fed the whole strip
+through 21 buffers and missed setup by 167 ps at SS (runs/fourth_pass_top.rst).
+All other registers reset synchronously. The core reset also clears, asynchronously, the register side's
 acknowledge synchronizer, and holds it clear until its release has passed a
 two-stage synchronizer in the ``reg_clk`` domain.
 
@@ -479,7 +484,11 @@ stand behind a wrapper (``are_sram_2p_128x64``, ``are_clock_gate``,
 ``are_sync``).
 
 The modes are ``func`` (``scan_en`` at 0) and ``shift`` (``scan_en`` at 1),
-held by case analysis.
+held by case analysis. The top's scan inputs are false paths in ``func``,
+because with ``scan_en`` at 0 every scan flip-flop takes its functional input
+and no scan input reaches a register. The testbench changes the scan inputs
+at random on every falling core clock edge of every run, on the RTL and on
+the netlists, so that a path from them would show as a wrong result.
 
 =============  ===========  ===========  =============================
 Clock          func         shift        Relation
@@ -630,7 +639,11 @@ every copy drives at most 32 registers within 40 um directly and no gate
 needs a tree of its own. Below an unsplit gate, the tree builder's sub-tree
 put the 107 registers of a multicast FIFO entry about 90 ps behind the
 ungated leaves. The tree builder then builds the trees on the two clock
-ports' nets alone. It takes the gates for macros and gives them a tree of
+ports' nets alone, and every clock net longer than 60 um then gets
+repeaters, because the builder's upper nets reached the gates' clusters with
+up to 580 um of wire behind one buffer (224 ps of slew once routed). The
+top's tree is estimated at 29 ohm/um and 0.17 fF/um, the average of the
+third pass's routed clock nets, which ran mostly on M2 to M4. It takes the gates for macros and gives them a tree of
 their own, in clusters of eight, since a gate's clock pin takes 2.1 fF,
 four times a flip-flop's. These clusters ignore their diameter, and one leaf
 buffer drove eight stream gates over 140 um of the south channel, which
@@ -654,7 +667,14 @@ thirty more passes each. A partition's registers then arrive at its pin's
 arrival plus its own insertion, which its SS timing view records. Delay
 buffers at the head of each trunk chain, or ahead of the top's head buffer,
 bring the partitions' registers and the top's to within 8 ps of each other
-at SS, and flat timing across the levels holds the result. ``reg_clk`` has
+at SS, and flat timing across the levels holds the result. Placement
+estimates read the leaves 43 ps early on average once routed, with a spread
+of 20 ps, and the north channel's 70 ps early, while the global route's
+parasitics read within 7 ps of the routed arrivals (third pass). After the
+global route the leaf balance therefore runs twice more, and the balance of
+the partitions against the top once more, on the global route's parasitics,
+each pass's delay buffers legalized and routed before the next pass reads
+them. ``reg_clk`` has
 a small tree of its own in the west region.
 
 Each partition has M1 and M2 follow-pin rails and M5 straps, with its supply

@@ -6,13 +6,14 @@ source [file dirname [file normalize [info script]]]/load.tcl
 source $flow_dir/settings/place.tcl
 source $flow_dir/settings/cts.tcl
 source $flow_dir/settings/cts_top.tcl
+source $flow_dir/clock_balance.tcl
 
 read_db $out_dir/5_place.odb
 read_timing_views
 read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer($level) \
   -clock $clock_routing_layer_min-$max_routing_layer($level)
-set_wire_rc -clock -layer $clock_wire_layer
+set_wire_rc -clock -resistance $top_clock_wire_rc(resistance) -capacitance $top_clock_wire_rc(capacitance)
 foreach dir $block_dirs {
   foreach file [glob $dir/*_clock_SS.tcl] {
     source $file
@@ -137,22 +138,34 @@ clock_tree_synthesis -clk_nets {core_clk reg_clk} -root_buf $clock_root_buffer -
   -macro_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load
 set_case_analysis 0 [get_ports scan_en]
 
+# Long tree nets
+# The builder's upper nets reached the gates' clusters with up to 580 um of
+# wire behind one buffer, 105 ps of slew on the estimate and 224 ps once
+# routed, so every clock net longer than the limit gets repeaters. Nets that
+# drive registers are held out: a repeater there would leave a leaf buffer
+# driving registers and a further leaf, and the leaf balance would delay
+# both.
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]
+        && ![string match ICG* [$master getName]]} {
+      lappend leaf_nets $net
+      break
+    }
+  }
+}
+foreach net $leaf_nets { $net setDoNotTouch 1 }
+repair_clock_nets -max_wire_length $top_clock_max_wire_um
+foreach net $leaf_nets { $net setDoNotTouch 0 }
+puts "long tree nets: [llength $leaf_nets] leaf nets held out"
+
 # Trunk to the partitions
 # One chain of repeaters from the clock pin to each partition's clock pin
 # along the south channel. Each chain starts with its own delay stage, so
 # the partitions can be balanced apart.
-proc add_buffer {name master x y input_net} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input_net
-  set output [odb::dbNet_create $block ${name}_clock]
-  $output setSigType CLOCK
-  [$inst findITerm Y] connect $output
-  return $inst
-}
-
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0}]
 set trunk_y [expr {[[$block getCoreArea] yMin] + $trunk_offset_um * $dbu}]
@@ -212,163 +225,12 @@ foreach net [$block getNets] {
 }
 
 # Balance
-# A partition's registers arrive at its pin's arrival plus its own
-# insertion. The latest of the partitions and the top's registers sets the
-# target, and each earlier side gets delay buffers at the head of its chain
-# or of the top's tree.
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
-
-proc pin_arrival_ps {pin_name} {
-  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
-  return [expr {[dict get $times core_clk SS] * 1e12}]
-}
-
-proc partition_arrival_ps {iterm} {
-  set inst [$iterm getInst]
-  set master [[$inst getMaster] getName]
-  return [expr {[pin_arrival_ps [$inst getName]/core_clk] + $::partition_insertion_ps($master,SS)}]
-}
-
-proc insert_delay {head_inst} {
-  global delay_buffer
-  set block [ord::get_db_block]
-  set input [$head_inst findITerm A]
-  if {$input eq "NULL"} { set input [$head_inst findITerm CLK] }
-  set net [$input getNet]
-  set count [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clock_delay_*]]
-  lassign [$head_inst getLocation] x y
-  $input disconnect
-  set buffer [add_buffer clock_delay_$count $delay_buffer $x $y $net]
-  $input connect [[$buffer findITerm Y] getNet]
-  return $buffer
-}
-
-proc delay_count {gap} {
-  global balance_tolerance_ps delay_step_ps
-  if {$gap <= $balance_tolerance_ps} { return 0 }
-  return [expr {int(floor($gap / $delay_step_ps))}]
-}
-
-# Leaf balance
-# Every leaf buffer and clock gate that drives registers is a leaf. Leaves
-# that arrive more than the tolerance before the target take whole delay
-# buffers at their clock input, and the target is read again after each
-# round. The target is a high quantile of the leaves' arrivals rather than
-# the latest one, so that one far leaf does not delay the rest. The stream
-# input registers stop short of it by a lead, because their inputs, with no
-# minimum delay outside, otherwise missed hold by 30 to 40 ps at FF.
-proc leaf_cells {} {
-  set block [ord::get_db_block]
-  set leaves {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set output [[$inst findITerm GCLK] getNet]
-    } elseif {[string match BUF* $master]} {
-      if {[string match clock_trunk_* [$inst getName]] || [string match clock_delay_* [$inst getName]]} continue
-      set output [[$inst findITerm Y] getNet]
-    } else {
-      continue
-    }
-    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-    set sinks {}
-    foreach iterm [$output getITerms] {
-      if {![$iterm isInputSignal] || ![$iterm isClocked]} continue
-      set sink [$iterm getInst]
-      if {[[$sink getMaster] isBlock] || ![[$sink getMaster] isSequential]} continue
-      if {[string match ICG* [[$sink getMaster] getName]]} continue
-      lappend sinks "[$sink getName]/[[$iterm getMTerm] getName]"
-    }
-    if {[llength $sinks]} { lappend leaves [list $inst $sinks] }
-  }
-  return $leaves
-}
-
-proc leaf_lead {sinks} {
-  global leaf_lead_registers leaf_lead_ps
-  foreach pattern $leaf_lead_registers {
-    if {[string match $pattern [lindex [split [lindex $sinks 0] /] 0]]} { return $leaf_lead_ps }
-  }
-  return 0.0
-}
-
-proc leaf_arrival_ps {sinks} {
-  set sum 0.0
-  set timed 0
-  foreach pin $sinks {
-    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
-    if {![dict exists $times core_clk SS]} continue
-    set sum [expr {$sum + [dict get $times core_clk SS] * 1e12}]
-    incr timed
-  }
-  # Leaves of reg_clk take no part.
-  if {$timed == 0} { return "" }
-  return [expr {$sum / $timed}]
-}
-
-set leaves [leaf_cells]
-puts "leaf balance: [llength $leaves] leaves"
-for {set round 0} {$round < $leaf_balance_rounds} {incr round} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set arrivals {}
-  set aims {}
-  foreach leaf $leaves {
-    set arrival [leaf_arrival_ps [lindex $leaf 1]]
-    lappend arrivals $arrival
-    if {$arrival ne ""} { lappend aims [expr {$arrival + [leaf_lead [lindex $leaf 1]]}] }
-  }
-  set aims [lsort -real $aims]
-  set target [lindex $aims [expr {int($leaf_balance_quantile * ([llength $aims] - 1))}]]
-  set inserted 0
-  set early 0
-  for {set index 0} {$index < [llength $leaves]} {incr index} {
-    lassign [lindex $leaves $index] head sinks
-    set arrival [lindex $arrivals $index]
-    if {$arrival eq ""} continue
-    set count [delay_count [expr {$target - [leaf_lead $sinks] - $arrival}]]
-    if {$count > 0} { incr early }
-    for {set buffer 0} {$buffer < $count} {incr buffer} {
-      set head [insert_delay $head]
-      incr inserted
-    }
-    lset leaves $index 0 $head
-  }
-  puts [format "leaf balance %d: leaves %.1f to %.1f ps, target %.1f ps, %d leaves early, %d delay buffers" \
-    $round [lindex $aims 0] [lindex $aims end] $target $early $inserted]
-  if {$inserted == 0} break
-}
-
-for {set round 0} {$round < $balance_rounds} {incr round} {
-  estimate_parasitics -placement
-  set top_mean [mean_clock_arrival core_clk SS]
-  set arrivals [lmap chain $chains {partition_arrival_ps [lindex $chain 0]}]
-  set target [tcl::mathfunc::max $top_mean {*}$arrivals]
-  puts [format "balance %d: top %.1f ps, partitions %s ps" $round $top_mean \
-    [join [lmap value $arrivals {format %.1f $value}] " "]]
-
-  # Each side more than the tolerance early takes as many whole delay
-  # buffers as its gap holds, so that no side overtakes the latest one and
-  # the target stays put.
-  set changed 0
-  set count [delay_count [expr {$target - $top_mean}]]
-  for {set buffer 0} {$buffer < $count} {incr buffer} {
-    set top_head [insert_delay $top_head]
-    set changed 1
-  }
-  for {set index 0} {$index < [llength $chains]} {incr index} {
-    set count [delay_count [expr {$target - [lindex $arrivals $index]}]]
-    for {set buffer 0} {$buffer < $count} {incr buffer} {
-      lset chains $index 1 [insert_delay [lindex $chains $index 1]]
-      set changed 1
-    }
-  }
-  if {!$changed} break
-}
-
+set leaves [balance_leaves $leaf_balance_rounds {estimate_parasitics -placement}]
+lassign [balance_sides $chains $top_head $balance_rounds {estimate_parasitics -placement}] chains top_head
 detailed_placement
 foreach inst [$block getInsts] {
   if {[string match clock_delay_* [$inst getName]]} { $inst setPlacementStatus FIRM }

@@ -55,6 +55,11 @@ detailed_placement
 global_route -end_incremental {*}$global_route_options \
   -congestion_report_file $out_dir/reports/7_grt_congestion_timing.rpt
 
+# Clock balance on the global route
+if {$grt_clock_balance} {
+  source $flow_dir/clock_balance_grt.tcl
+}
+
 # Filler and decap go in ahead of detailed routing, which then routes
 # around their shapes.
 filler_placement $fill_cells

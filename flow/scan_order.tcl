@@ -16,6 +16,18 @@ proc net_sinks {net} {
   return $sinks
 }
 
+# A load leads to the scan output when it is the port's gate or a buffer
+# from which only buffers lead there.
+proc leads_to_scan_out {iterm} {
+  set inst [$iterm getInst]
+  if {[string match scan_out_gate_* [$inst getName]]} { return 1 }
+  if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+  foreach sink [net_sinks [[$inst findITerm Y] getNet]] {
+    if {[leads_to_scan_out $sink]} { return 1 }
+  }
+  return 0
+}
+
 proc remove_unloaded_buffers {nets} {
   set block [ord::get_db_block]
   set removed 0
@@ -85,7 +97,7 @@ proc order_chains_by_leaf {order_file new_order_file} {
     foreach iterm [net_sinks $last_output] {
       set inst [$iterm getInst]
       if {[dict exists $chain_flops [$inst getName]] && [[$iterm getMTerm] getName] eq "SI"} continue
-      if {[string match BUF* [[$inst getMaster] getName]] || [string match scan_out_gate_* [$inst getName]]} {
+      if {[leads_to_scan_out $iterm]} {
         lappend output_loads $iterm
       }
     }

@@ -2,6 +2,17 @@
 # cts_top.tcl  Top trunk balance settings
 # ============================================================================
 
+# Clock wire estimate
+# The third pass's routed clock nets ran 20% on M2, 30% on M3 and 25% on M4,
+# about 29 ohm/um and 0.17 fF/um on average, against the 19 ohm/um of M5
+# that the partitions' trees assume. Their sinks arrived 37 ps later than the
+# tree stage had estimated, and the north channel's 70 ps later.
+set top_clock_wire_rc(resistance)  0.029
+set top_clock_wire_rc(capacitance) 0.170
+
+# Longest clock net behind one buffer
+set top_clock_max_wire_um 60.0
+
 # Delay of one BUFx2 delay buffer at the head of a chain at SS, with its
 # short wire, as the balance rounds read it
 set delay_step_ps 16.0

@@ -14,6 +14,7 @@ set clock_ndr                     1
 # Repair on the global route
 set grt_setup_margin_ps 5
 set grt_hold_repair     1
+set grt_clock_balance   0
 
 # Filler and decap
 # Each threshold flavour has its own implant, so each gets its own fillers.

@@ -21,6 +21,11 @@ set clock_ndr             0
 # top's hold is repaired after the tree, and what remains is reported.
 set grt_hold_repair 0
 
+# Clock balance on the global route: two passes over the top's leaves, then
+# one over the partitions against the top
+set grt_clock_balance        1
+set grt_clock_balance_passes {leaves leaves sides}
+
 # Detailed route
 # The second pass stopped after four iterations with 3,644 markers, most of
 # them at the pins of the mirrored lanes, which stood half a track off the
