@@ -141,26 +141,8 @@ set_case_analysis 0 [get_ports scan_en]
 # Long tree nets
 # The builder's upper nets reached the gates' clusters with up to 580 um of
 # wire behind one buffer, 105 ps of slew on the estimate and 224 ps once
-# routed, so every clock net longer than the limit gets repeaters. Nets that
-# drive registers are held out: a repeater there would leave a leaf buffer
-# driving registers and a further leaf, and the leaf balance would delay
-# both.
-set leaf_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]
-        && ![string match ICG* [$master getName]]} {
-      lappend leaf_nets $net
-      break
-    }
-  }
-}
-foreach net $leaf_nets { $net setDoNotTouch 1 }
+# routed, so every clock net longer than the limit gets repeaters.
 repair_clock_nets -max_wire_length $top_clock_max_wire_um
-foreach net $leaf_nets { $net setDoNotTouch 0 }
-puts "long tree nets: [llength $leaf_nets] leaf nets held out"
 
 # Trunk to the partitions
 # One chain of repeaters from the clock pin to each partition's clock pin

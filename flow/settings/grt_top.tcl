@@ -27,7 +27,8 @@ set grt_clock_balance        1
 set grt_clock_balance_passes {leaves leaves sides}
 
 # Detailed route
-# The second pass stopped after four iterations with 3,644 markers, most of
-# them at the pins of the mirrored lanes, which stood half a track off the
-# top's M5 grid. With those pins on track the router gets eight iterations.
-set droute_end_iteration 7
+# The timing ECO on the routed top removes every signal wire and routes the
+# whole top again, so this route only gives the ECO its extraction and stops
+# after four iterations. On the third pass, eight iterations left 699
+# markers.
+set droute_end_iteration 3
