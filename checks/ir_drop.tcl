@@ -5,7 +5,6 @@
 set checks_dir [file dirname [file normalize [info script]]]
 source $checks_dir/../flow/settings/platform.tcl
 source $checks_dir/../flow/settings/pdn.tcl
-source $checks_dir/../flow/settings/route.tcl
 source $checks_dir/layout_databases.tcl
 
 set level      $::env(LEVEL)
@@ -28,117 +27,116 @@ proc item {pass text} {
 }
 
 # ----------------------------------------------------------------------------
-# Design and power at SS
+# Design
 # ----------------------------------------------------------------------------
 
+# The workload power below is measured on the routed layout only.
+if {$stage ne "final"} {
+  item 0 "no workload power of the $stage stage"
+  exit 1
+}
+
+# No Liberty is read, because every instance's power is set from a table
+# below. With the Liberty views loaded, the solver's drops did not follow the
+# power set, and the lane's worst drop doubled at the same 17 mW.
 read_db [level_database_path $level]
 set block [ord::get_db_block]
 
-suppress_message STA 1212
-foreach lib $corner_libs(SS) {
-  read_liberty $lib
-}
-read_liberty $sram_lib
-
-# Partition copies of the top, found by their block masters, with the
-# timing views that the top was built with
-set view_folder [expr {$stage eq "final" ? "views" : "abstract"}]
+# Partition copies of the top, found by their block masters
 set partitions {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![[$inst getMaster] isBlock] || $master eq $sram_master} continue
   lappend partitions [list [$inst getName] $master]
-  if {![info exists abstract_read($master)]} {
-    read_liberty $build_dir/$master/$view_folder/${master}_SS.lib
-    set abstract_read($master) 1
-  }
 }
 
-if {$stage eq "final"} {
-  set ::clock_tree_built 1
-}
-read_sdc constraints/$level.func.sdc
-source $platform_dir/setRC.tcl
-if {$stage eq "final"} {
-  set_propagated_clock [all_clocks]
-  read_spef $build_dir/$level/final/$level.spef
-} else {
-  if {[info exists signal_wire_layers($level)]} {
-    set_wire_rc -signal -layers $signal_wire_layers($level)
-  }
-  estimate_parasitics -placement
-}
+# ----------------------------------------------------------------------------
+# Power of the level's own instances
+# ----------------------------------------------------------------------------
 
-# Cell power is vectorless: 0.1 toggles per cycle at the inputs, propagated.
-report_power -digits 4 > $report_dir/${level}_power.rpt
-set channel [open $report_dir/${level}_power.rpt]
-set power_report [read $channel]
+# Every cell draws what the sign-off's power check gave it, from the simulated
+# workload's activity at SS with extracted parasitics. A vectorless 0.1
+# toggles per cycle would put the lane's cells at four times that power.
+set signoff_dir [expr {[info exists ::env(POWER_REPORT_DIR)] ? $::env(POWER_REPORT_DIR) : "$build_dir/signoff"}]
+set table_path $signoff_dir/$level/power/instances.tsv
+if {![file exists $table_path]} {
+  item 0 "no workload power of $level at $table_path"
+  exit 1
+}
+set channel [open $table_path]
+gets $channel
+while {[gets $channel line] >= 0} {
+  set fields [split $line \t]
+  set table_watts([lindex $fields 0]) [lindex $fields 5]
+}
 close $channel
-if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> total_w]
-    || ![regexp -line {^Macro\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_report -> macro_w]} {
-  error "no power totals in $report_dir/${level}_power.rpt"
-}
-set cell_mw [expr {($total_w - $macro_w) * 1e3}]
+set table_rows [array size table_watts]
 
-# SRAMs at 3 mW each, whatever their Liberty view gives
+# Every SRAM draws 3 mW in place of its row. The row holds the SRAM model's
+# own Liberty power, to which the sign-off adds its 3 mW per SRAM.
+set cell_mw 0.0
 set srams {}
+set missing {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    lappend srams [$inst getName]
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$sram_mw * 1e-3}]
+  set name [string map {\\ {}} [$inst getName]]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] && $master ne $sram_master} {
+    unset -nocomplain table_watts($name)
+    continue
   }
+  if {![info exists table_watts($name)]} {
+    lappend missing $name
+    continue
+  }
+  set watts $table_watts($name)
+  unset table_watts($name)
+  if {$master eq $sram_master} {
+    lappend srams $name
+    set watts [expr {$sram_mw * 1e-3}]
+  } else {
+    set cell_mw [expr {$cell_mw + $watts * 1e3}]
+  }
+  set_pdnsim_inst_power -inst [$inst getName] -power $watts
 }
+
+# A table of another layout leaves instances without a row, or rows over.
+set extra [array names table_watts]
+if {[llength $missing] || [llength $extra]} {
+  item 0 [format "%s matches no layout of %s: %d instances without a row (%s), %d rows over (%s)" \
+    $table_path $level [llength $missing] [lrange $missing 0 2] [llength $extra] [lrange $extra 0 2]]
+} else {
+  item 1 "workload power of all $table_rows instances from $table_path"
+}
+if {$failed} { exit 1 }
+
 set level_mw [expr {$cell_mw + [llength $srams] * $sram_mw}]
-puts [format "INFO ir_drop %-11s own power %.2f mW: cells %.2f mW, %d SRAMs at %.0f mW" \
+puts [format "INFO ir_drop %-11s own power %.2f mW: cells %.2f mW at the sign-off workload, %d SRAMs at %.0f mW" \
   $level $level_mw $cell_mw [llength $srams] $sram_mw]
 
 # ----------------------------------------------------------------------------
 # Partition loads and bump sources of the top
 # ----------------------------------------------------------------------------
 
-# The sign-off run's measured power of the partition where it exists, with
-# its SRAMs counted at 3 mW, else the partition's own estimate from this
-# script. A partition without either fails the check, as its load would
+# Each partition copy draws the power that its own level's run of this check
+# wrote. A partition without one fails the check, as its load would
 # otherwise be zero.
-proc partition_load_mw {master} {
-  global sram_mw estimate_dir signoff_dir
-  set estimate_path $estimate_dir/$master.power
-  set report_path $signoff_dir/$master/report.json
-  if {![file exists $estimate_path]} {
-    return [list {} "no power estimate of $master at $estimate_path"]
-  }
-  set estimate [read [set channel [open $estimate_path]]]
-  close $channel
-  set srams [dict get $estimate srams]
-  if {[file exists $report_path]} {
-    set text [read [set channel [open $report_path]]]
-    close $channel
-    if {[regexp {"figures"\s*:\s*\{([^\}]*)\}} $text -> figures]
-        && [regexp {"power_mw"\s*:\s*([-+0-9.eE]+)} $figures -> total]} {
-      set macros 0.0
-      regexp {"macro_power_mw"\s*:\s*([-+0-9.eE]+)} $figures -> macros
-      set load [expr {$total - $macros + $srams * $sram_mw}]
-      return [list $load "measured by the sign-off workload ($report_path)"]
-    }
-  }
-  return [list [dict get $estimate total_mw] "vectorless estimate ($estimate_path)"]
-}
-
-set estimate_dir [expr {[info exists ::env(PARTITION_POWER_DIR)] ? $::env(PARTITION_POWER_DIR) : $report_dir}]
-set signoff_dir  [expr {[info exists ::env(POWER_REPORT_DIR)] ? $::env(POWER_REPORT_DIR) : "$build_dir/signoff"}]
+set partition_power_dir [expr {[info exists ::env(PARTITION_POWER_DIR)] ? $::env(PARTITION_POWER_DIR) : $report_dir}]
 set partition_mw 0.0
-if {$level eq "are_top"} {
-  foreach entry $partitions {
-    lassign $entry name master
-    lassign [partition_load_mw $master] load origin
-    if {$load eq ""} {
-      item 0 "load of $name: $origin"
-      continue
-    }
-    set_pdnsim_inst_power -inst $name -power [expr {$load * 1e-3}]
-    set partition_mw [expr {$partition_mw + $load}]
-    item 1 [format "load of %-9s %6.2f mW, %s" $name $load $origin]
+foreach entry $partitions {
+  lassign $entry name master
+  set load_path $partition_power_dir/$master.power
+  if {![file exists $load_path]} {
+    item 0 "load of $name: no power of $master at $load_path"
+    continue
   }
+  set channel [open $load_path]
+  set load [read $channel]
+  close $channel
+  set load_mw [dict get $load total_mw]
+  set_pdnsim_inst_power -inst $name -power [expr {$load_mw * 1e-3}]
+  set partition_mw [expr {$partition_mw + $load_mw}]
+  item 1 [format "load of %-9s %6.2f mW: cells %.2f mW at the sign-off workload, %d SRAMs at %.0f mW" \
+    $name $load_mw [dict get $load cells_mw] [dict get $load srams] $sram_mw]
 }
 
 # Feed points: the partitions' block pins on M5, the top's generated bumps
@@ -157,6 +155,7 @@ foreach net [list $power_net $ground_net] {
 
 set_pdnsim_net_voltage -net $power_net -voltage $supply_volts
 set_pdnsim_net_voltage -net $ground_net -voltage 0.0
+set expected_mw [expr {$level_mw + $partition_mw}]
 foreach net [list $power_net $ground_net] {
   set command [list analyze_power_grid -net $net {*}$source_options($net) \
     -voltage_file $report_dir/${level}_$net.csv]
@@ -173,18 +172,17 @@ foreach net [list $power_net $ground_net] {
     "%s: worst drop %.2f mV, %.3f%% of %.2f V (limit %.1f%%), total load %.2f mW" \
     $net [expr {$drop * 1e3}] $drop_pct $supply_volts $drop_limit_pct $total_mw]
 
-  # The solver's load must hold the partitions' power. It prints three
-  # digits, so 0.5% is allowed for rounding.
-  if {$level eq "are_top"} {
-    item [expr {$total_mw >= 0.995 * $partition_mw}] [format \
-      "%s: solver load %.2f mW holds the partitions' %.2f mW" $net $total_mw $partition_mw]
-  }
+  # The solver's load must be the power set above, as an instance left
+  # unset draws nothing. It prints three digits, so 0.5% is allowed for
+  # rounding.
+  item [expr {abs($total_mw - $expected_mw) <= 0.005 * $expected_mw}] [format \
+    "%s: solver load %.2f mW against the %.2f mW set" $net $total_mw $expected_mw]
 }
 
 # Power of this level for the top's analysis
 if {$level ne "are_top"} {
   set channel [open $report_dir/$level.power.[pid] w]
-  puts $channel [list srams [llength $srams] total_mw [format %.3f $level_mw]]
+  puts $channel [list srams [llength $srams] cells_mw [format %.3f $cell_mw] total_mw [format %.3f $level_mw]]
   close $channel
   file rename -force $report_dir/$level.power.[pid] $report_dir/$level.power
 }
