@@ -7,6 +7,7 @@ source $flow_dir/settings/place.tcl
 source $flow_dir/settings/cts.tcl
 source $flow_dir/settings/grt.tcl
 source $flow_dir/settings/eco.tcl
+source $flow_dir/settings/cts_top.tcl
 
 read_db $out_dir/8_route.odb
 read_timing_views
@@ -25,6 +26,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/reports/8_eco_routed.spef
 read_spef $out_dir/reports/8_eco_routed.spef
+
 puts "before the repair:"
 report_worst_slack -max
 report_worst_slack -min
@@ -46,28 +48,16 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair
-# The repair works on placement estimates: on the routes of an incremental
-# global route it stopped at a 94-pin net whose route reached one pin
-# (RSZ-0074), and at pins that no segment reached (GRT-0703). The routed
-# figures above and the final report judge its result.
-remove_fillers
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
-# Long top nets get repeaters first: the scan inputs cross up to 500 um of
-# the strip to the far lane, and the repair after the tree left one buffer
-# driving 250 um of them.
-repair_design -max_wire_length $eco_max_wire_um -max_utilization [expr {$max_utilization($level) * 100}]
-repair_timing -setup -setup_margin $eco_setup_margin_ps -max_buffer_percent $eco_buffer_percent \
-  -max_utilization [expr {$max_utilization($level) * 100}]
-
 # Hold by delay chains
 # repair_timing -hold had not finished its first pass over 2,735 endpoints
 # after 15 minutes, so each endpoint that misses hold at SS or FF gets a
 # chain of delay buffers at its pin, as long as its miss calls for and its
 # setup slack at SS allows. Rounds repeat on the endpoints that still miss.
 # The buffers are made in the database directly: insert_buffer took over a
-# second each.
+# second each. The rounds read the routed extraction, where a chain's own
+# nets, at its pin, have no wire. On placement estimates the routed tree's
+# leaves read up to 70 ps off their routed arrivals, and the third pass's
+# chains then missed 716 endpoints at FF that the estimate had met.
 # Slacks in the SDC's unit, ps
 proc endpoint_slacks {path_delay corner limit_ps} {
   set slacks [dict create]
@@ -117,9 +107,25 @@ for {set round 0} {$round < $eco_hold_rounds} {incr round} {
       incr chain_buffers
     }
   }
-  estimate_parasitics -placement
   puts "hold round $round: [dict size $needed] endpoints, $chain_buffers buffers in all, $limited held back by setup"
 }
+
+# Repair
+# The repair works on placement estimates: on the routes of an incremental
+# global route it stopped at a 94-pin net whose route reached one pin
+# (RSZ-0074), and at pins that no segment reached (GRT-0703). The routed
+# figures above and the final report judge its result. The setup repair
+# keeps every buffer, so that the hold chains stay in; a dont-touch on them
+# stopped the long-wire repair (RSZ-3006).
+remove_fillers
+set_wire_rc -clock -resistance $top_clock_wire_rc(resistance) -capacitance $top_clock_wire_rc(capacitance)
+estimate_parasitics -placement
+# Long top nets get repeaters first: the scan inputs cross up to 500 um of
+# the strip to the far lane, and the repair after the tree left one buffer
+# driving 250 um of them.
+repair_design -max_wire_length $eco_max_wire_um -max_utilization [expr {$max_utilization($level) * 100}]
+repair_timing -setup -setup_margin $eco_setup_margin_ps -max_buffer_percent $eco_buffer_percent -skip_buffer_removal \
+  -max_utilization [expr {$max_utilization($level) * 100}]
 
 # Legalize the new cells only
 # Cells that the repair left alone are locked, so that only new and resized

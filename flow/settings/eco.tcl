@@ -18,7 +18,7 @@ set eco_hold_buffer        BUFx2_ASAP7_75t_R
 set eco_hold_step_ps(SS)   24.0
 set eco_hold_step_ps(FF)   14.0
 set eco_setup_step_ps      26.0
-set eco_hold_rounds        3
+set eco_hold_rounds        4
 
 # The router routes every net again and stops after these iterations
 set eco_droute_end_iteration 10
