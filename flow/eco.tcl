@@ -48,6 +48,79 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Late clock leaves
+# The balance counted 16 ps for each delay buffer, but the buffers of a
+# legalized chain took 23 to 29 ps each, so leaves with long chains arrive
+# late (up to 58 ps after the median on the fourth pass's global route). On
+# the routed extraction, a leaf more than the tolerance after the median of
+# all leaves loses delay buffers of its own chain, nearest the leaf first,
+# as long as it stays at or after the median.
+proc clock_arrival_ps {pin} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+  if {![dict exists $times core_clk SS]} { return "" }
+  return [expr {[dict get $times core_clk SS] * 1e12}]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    set input [$inst findITerm CLK]
+    set output [[$inst findITerm GCLK] getNet]
+  } elseif {[string match BUF* $master]} {
+    set input [$inst findITerm A]
+    set output [[$inst findITerm Y] getNet]
+  } else {
+    continue
+  }
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sink [[$iterm getInst] getMaster]
+    if {![$iterm isClocked] || [$sink isBlock] || ![$sink isSequential] || [string match ICG* [$sink getName]]} {
+      set sinks {}
+      break
+    }
+    lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  if {![llength $sinks]} continue
+  set arrivals [lmap pin $sinks {clock_arrival_ps $pin}]
+  if {"" in $arrivals} continue
+  lappend leaves [list $input [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+}
+set ordered [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
+set median [lindex $ordered [expr {[llength $ordered] / 2}]]
+set trimmed_leaves 0
+set removed_delays 0
+foreach leaf $leaves {
+  lassign $leaf input arrival
+  if {$arrival - $median <= $eco_clock_tolerance_ps} continue
+  set trimmed 0
+  while 1 {
+    set net [$input getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match clock_delay_* [$driver getName]]} break
+    if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] != 1} break
+    set delay [expr {[clock_arrival_ps [$driver getName]/Y] - [clock_arrival_ps [$driver getName]/A]}]
+    if {$arrival - $delay < $median} break
+    set upstream [[$driver findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $input connect $upstream
+    set arrival [expr {$arrival - $delay}]
+    incr removed_delays
+    set trimmed 1
+  }
+  incr trimmed_leaves $trimmed
+}
+puts [format "late leaves: median %.1f ps, %d delay buffers removed ahead of %d leaves" \
+  $median $removed_delays $trimmed_leaves]
+
 # Hold by delay chains
 # repair_timing -hold had not finished its first pass over 2,735 endpoints
 # after 15 minutes, so each endpoint that misses hold at SS or FF gets a

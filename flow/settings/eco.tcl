@@ -9,6 +9,10 @@ set eco_setup_margin_ps 5
 set eco_hold_margin_ps  10
 set eco_buffer_percent  20
 
+# A clock leaf later than this after the median of all leaves loses delay
+# buffers of its own chain
+set eco_clock_tolerance_ps 15.0
+
 # Repeater spacing on long top nets
 set eco_max_wire_um 80
 
