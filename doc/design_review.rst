@@ -156,8 +156,8 @@ testbench (``+test=NAME``).
        the 3% total was never checked.
      - serious
      - In the top's analysis each partition's M5 supply pins carry its
-       measured power at SS, including 3 mW for each SRAM, and the run
-       fails if a partition has no load.
+       power at SS under the sign-off's workload, with 3 mW for each SRAM,
+       and the run fails if a partition has no load.
      - Own IR-drop check of the top (``make ir-drop``), seen to fail on a
        top loaded without partition power
    * - S6

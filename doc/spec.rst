@@ -684,9 +684,12 @@ pins from M6. The 3% static drop is shared as 1.0% inside a partition and
 2.0% in the top, because the drops of the levels add. The top is fed from
 the die's bumps, each rail's on a 50 um grid. A bump lands on a pad of
 16 um whose via stack reaches every M7 strap of its rail beneath it, so the
-analysis feeds each of those straps at the bump's height. The top's analysis loads
-each partition's supply pins with that partition's power at SS, including
-3 mW for each SRAM.
+analysis feeds each of those straps at the bump's height. The project's
+own analysis gives every cell the power of the sign-off's workload at SS
+and every SRAM 3 mW, and loads each partition's supply pins in the top with
+that partition's total. The sign-off's own analysis counts each SRAM at its
+model's Liberty power (5.87 mW) plus 3 mW, 8.87 mW in all, so its drops are
+higher than this budget assumes.
 
 9. Timing Budgets
 =================
