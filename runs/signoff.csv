@@ -35,16 +35,16 @@ are_top,bench_cycles,22936
 are_top,bench_pairs_per_cycle,1
 are_top,bench_reg_ack_cycles,6
 are_top,bench_stream_credit_cycles,7
-are_top,cell_area_um2,3321.34
+are_top,cell_area_um2,3637.94
 are_top,core_area_um2,53219.4
 are_top,die_area_um2,53621.7
-are_top,excepted_endpoints,276
-are_top,exceptions,14
-are_top,hold_slack_ns,-0.074548
+are_top,excepted_endpoints,300
+are_top,exceptions,15
+are_top,hold_slack_ns,-0.051254
 are_top,max_delays_ns,0.9375
 are_top,period_ns,0.9375
-are_top,power_mw,192.606
-are_top,setup_slack_ns,-0.166723
-are_top,synth_cells,13724
-are_top,timed_endpoints,21314
-are_top,wire_length_um,352477
+are_top,power_mw,194.121
+are_top,setup_slack_ns,-0.148724
+are_top,synth_cells,13753
+are_top,timed_endpoints,21388
+are_top,wire_length_um,360858
