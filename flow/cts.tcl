@@ -168,6 +168,12 @@ foreach item $sram_buffers {
   puts "SRAM clock: [$sram getName] at [format %.1f [expr {($arrival - $mean) * 1e12}]] ps from the mean"
 }
 
+# Scan chains by clock leaf
+# Ordered ahead of the hold repair, which otherwise buffers every scan input
+# that follows a flop on another leaf.
+source $flow_dir/scan_order.tcl
+order_chains_by_leaf $out_dir/scan_chains.txt $out_dir/scan_chains_cts.txt
+
 # Timing repair on the built tree
 # Port delays now count from the mean arrival, so the SDC is read again.
 read_constraints
