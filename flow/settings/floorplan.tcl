@@ -14,12 +14,13 @@ set core_step_y(are_combine) 2.160
 set core_step_y(are_top)     0.270
 
 # Die size and core margins (x, y) in um
-# Partition widths hold the placed cell area at the utilization targets
-# below, less an allowance for the clock tree and SRAM hold buffers. The
-# height is chosen with the widths so that the strip comes out near 6:1.
-set die_size(are_lane)       {105.408 77.760}
+# Partition widths hold the routed cell and tap area at the utilization
+# targets below, beside the SRAMs and their halos, rounded up to the outline
+# step. The height is chosen with the widths so that the strip comes out
+# near 6:1.
+set die_size(are_lane)       {107.568 77.760}
 set core_margin(are_lane)    {1.080   2.160}
-set die_size(are_combine)    {90.288  77.760}
+set die_size(are_combine)    {91.584  77.760}
 set core_margin(are_combine) {1.080   2.160}
 set core_margin(are_top)     {0.540   0.270}
 
