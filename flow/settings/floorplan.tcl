@@ -18,7 +18,7 @@ set core_step_y(are_top)     0.270
 # targets below, beside the SRAMs and their halos, rounded up to the outline
 # step. The height is chosen with the widths so that the strip comes out
 # near 6:1.
-set die_size(are_lane)       {107.568 77.760}
+set die_size(are_lane)       {108.000 77.760}
 set core_margin(are_lane)    {1.080   2.160}
 set die_size(are_combine)    {91.584  77.760}
 set core_margin(are_combine) {1.080   2.160}
