@@ -13,16 +13,14 @@ set core_step_y(are_lane)    2.160
 set core_step_y(are_combine) 2.160
 set core_step_y(are_top)     0.270
 
-# Die size and core margins (x, y) in um
-# Partition widths hold the routed cell and tap area at the utilization
-# targets below, beside the SRAMs and their halos, rounded up to the outline
-# step. The height is chosen with the widths so that the strip comes out
-# near 6:1.
-set die_size(are_lane)       {108.000 77.760}
-set core_margin(are_lane)    {1.080   2.160}
-set die_size(are_combine)    {91.584  77.760}
-set core_margin(are_combine) {1.080   2.160}
-set core_margin(are_top)     {0.540   0.270}
+# Partition height and core margins (x, y) in um
+# The height is chosen with the partitions' widths so that the strip comes
+# out near 6:1. Each partition's width stands in its own file, so that a new
+# width restages that partition alone.
+set partition_height         77.760
+set core_margin(are_lane)    {1.080 2.160}
+set core_margin(are_combine) {1.080 2.160}
+set core_margin(are_top)     {0.540 0.270}
 
 # Utilization targets
 # Standard-cell area with taps over the core less macros and their halos
@@ -41,7 +39,7 @@ set macro_halo(are_top)     {1.080 0.540}
 set pin_layer_partition M5
 set pin_pitch_tracks    3
 
-# Level pin plans, SRAM places and the top's outline
+# Partition widths, pin plans, SRAM places and the top's outline
 # Each level's own file is an input of that level's stages alone.
 foreach part {lane combine top} {
   source [file join [file dirname [info script]] floorplan_$part.tcl]

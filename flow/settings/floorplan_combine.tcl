@@ -1,6 +1,11 @@
 # ============================================================================
-# floorplan_combine.tcl  Combine SRAM column and pin plan
+# floorplan_combine.tcl  Combine outline, SRAM column and pin plan
 # ============================================================================
+
+# Combine outline
+# The width holds the routed cell and tap area at the utilization target,
+# beside the SRAMs and their halos, rounded up to the outline step.
+set die_size(are_combine) [list 91.584 $partition_height]
 
 # Combine SRAM slots
 # One column against the east edge, low word north, high word south, pins

@@ -1,6 +1,11 @@
 # ============================================================================
-# floorplan_lane.tcl  Lane SRAM slots and pin plan
+# floorplan_lane.tcl  Lane outline, SRAM slots and pin plan
 # ============================================================================
+
+# Lane outline
+# The width holds the routed cell and tap area at the utilization target,
+# beside the SRAMs and their halos, rounded up to the outline step.
+set die_size(are_lane) [list 108.000 $partition_height]
 
 # Lane SRAM slots
 # Taken by the SRAM instances in name order: inputs N0, N1, S0, S1. Pin edges
