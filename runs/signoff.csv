@@ -3,34 +3,34 @@ are_combine,bench_cycles,22936
 are_combine,bench_pairs_per_cycle,1
 are_combine,bench_reg_ack_cycles,6
 are_combine,bench_stream_credit_cycles,7
-are_combine,cell_area_um2,3255.03
-are_combine,core_area_um2,6472.12
-are_combine,die_area_um2,7020.79
+are_combine,cell_area_um2,3142.65
+are_combine,core_area_um2,6567.3
+are_combine,die_area_um2,7121.57
 are_combine,excepted_endpoints,0
 are_combine,exceptions,2
-are_combine,hold_slack_ns,0.002115
+are_combine,hold_slack_ns,0.004435
 are_combine,period_ns,0.9375
-are_combine,power_mw,24.3809
-are_combine,setup_slack_ns,0.007181
+are_combine,power_mw,24.3335
+are_combine,setup_slack_ns,0.012571
 are_combine,synth_cells,17937
 are_combine,timed_endpoints,18430
-are_combine,wire_length_um,127242
+are_combine,wire_length_um,126372
 are_lane,bench_cycles,22936
 are_lane,bench_pairs_per_cycle,1
 are_lane,bench_reg_ack_cycles,6
 are_lane,bench_stream_credit_cycles,7
-are_lane,cell_area_um2,3370.95
-are_lane,core_area_um2,7582.53
-are_lane,die_area_um2,8196.53
+are_lane,cell_area_um2,3295.24
+are_lane,core_area_um2,7772.89
+are_lane,die_area_um2,8398.08
 are_lane,excepted_endpoints,0
 are_lane,exceptions,2
-are_lane,hold_slack_ns,0.002918
+are_lane,hold_slack_ns,0.004479
 are_lane,period_ns,0.9375
-are_lane,power_mw,40.6331
-are_lane,setup_slack_ns,0.013353
+are_lane,power_mw,40.6067
+are_lane,setup_slack_ns,0.025579
 are_lane,synth_cells,20915
 are_lane,timed_endpoints,17036
-are_lane,wire_length_um,136729
+are_lane,wire_length_um,137299
 are_top,bench_cycles,22936
 are_top,bench_pairs_per_cycle,1
 are_top,bench_reg_ack_cycles,6
