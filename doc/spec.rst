@@ -494,36 +494,37 @@ reg_clk        5.0 ns       10 ns        Asynchronous to core_clk
 7.1 Outline
 -----------
 
-The partitions' outlines hold their placed cell area at the utilization
+The partitions' outlines hold their final cell area at the utilization
 targets (lane 52%, combine 54%), and their common height is chosen so that the
 strip comes out near 6:1. Widths and places are multiples of 0.432 um. A
 partition's pins lie on its own M5 tracks, 12 nm in from its edge, so a
 mirrored lane is shifted 24 nm east to bring its pins onto the top's tracks.
 The partitions stand in one row at mid-height, 2.16 um apart, from west to east
 ``u_lane0``, ``u_lane1``, ``u_combine``, ``u_lane2``, ``u_lane3``. The table
-gives the regions, as placed in the run recorded in runs/top_place.rst.
+gives the regions, as placed in the run ``outline_top_place`` (run record
+*Partition Outline*, section 4).
 
 ==========================  =================  ==============================
 Region                      Size (um)          Contents
 ==========================  =================  ==============================
-Die                         551.664 x 97.200   5.68:1
+Die                         563.328 x 97.200   5.80:1
 West region                 20.304 wide        Register port, reset
                                                synchronizers, stream table
-Lane (each of four)         105.408 x 77.760   Partition
-Combine                     90.288 x 77.760    Partition
+Lane (each of four)         108.000 x 77.760   Partition
+Combine                     91.584 x 77.760    Partition
 North and south channels    9.720 high         Top's stream and multicast
                                                port registers
 East reserve                10.800 wide        Kept free for the ECO
 ==========================  =================  ==============================
 
-The widths add up to 20.304 + 4 x 105.408 + 90.288 + 4 x 2.16 + 10.8 =
-551.664 um, and the height to 77.76 + 2 x 9.72 = 97.2 um. The plan's
-530 x 88 um assumed lanes of 100 x 75 um. The placed lanes need about 5% more
-area, which the taller row absorbs. The channels were first 6.48 um high, and
-the top's global route then overflowed in them, where the multicast FIFOs,
-the stream and multicast port registers and the lane outputs bound for the
-combine share the width (runs/top_ports.rst). At 9.72 um the strip is
-5.68:1. The outline is fixed at RTL freeze.
+The widths add up to 20.304 + 4 x 108.0 + 91.584 + 4 x 2.16 + 10.8 =
+563.328 um, and the height to 77.76 + 2 x 9.72 = 97.2 um. The plan's
+530 x 88 um assumed lanes of 100 x 75 um. The final lanes need about 12%
+more area, which the taller row and the longer strip absorb. The channels
+were first 6.48 um high, and the top's global route then overflowed in
+them, where the multicast FIFOs, the stream and multicast port registers and
+the lane outputs bound for the combine share the width (runs/top_ports.rst).
+At 9.72 um the strip is 5.80:1. The outline is fixed at RTL freeze.
 
 The west region holds the register port, the register block with the stream
 table, and the reset synchronizers. The floorplan gathers their registers
@@ -552,28 +553,35 @@ register.
 The outline that the utilization targets give is derived from each
 partition's final layout. Utilization counts standard cells and taps over
 the core less the SRAMs and their halos, and the core keeps its height of
-73.44 um, so only the width follows the area. Widths round up to the
-0.432 um step, and each die adds the 1.08 um core margin at both ends. The
-table uses the second pass's final layouts (runs/second_pass.rst), whose
-trees put each SRAM's clock pins on a buffer of their own.
+73.44 um, so only the width follows the area. The core width is the cell
+and tap area over the target, plus the SRAMs and their halos (1,369.4 um2
+in a lane, 684.7 um2 in the combine), over 73.44 um. Each die adds the
+1.08 um core margin at both ends and is rounded up to the 0.432 um step.
+The route adds no cells, so the area is read from a partition's global
+route. A new width changes the area only by the repairs of a new placement,
+so each width is confirmed on the layout that it gives, and derived again
+where the target is missed.
 
-=============  ==============  ======  ============  ============  ==================
-Level          Cells and taps  Target  Core (um2)    Core width    Die (um)
-               (um2)                   incl. SRAMs   (um)
-=============  ==============  ======  ============  ============  ==================
-are_lane       3,399.2         52%     7,906.3       107.657       110.160 x 77.760
-are_combine    3,282.9         54%     6,764.1       92.104        94.608 x 77.760
-=============  ==============  ======  ============  ============  ==================
+The table gives the derivations, all from layouts whose scan chains are
+ordered by clock leaf (run record *Partition Outline*). The lane's first
+width gave 52.08%, because its new placement took 73 hold buffers at the
+global route against 19, so the lane was derived a second time.
 
-The SRAMs and their halos take 1,369.4 um2 of a lane's core and 684.7 um2 of
-the combine's. The top then measures 20.304 + 4 x 110.160 + 94.608 +
-4 x 2.16 + 10.8 = 574.992 um by 97.2 um (5.92:1, 55,889 um2), against
-551.664 x 97.2 um (5.68:1) as built. The first pass's layouts, with 4,170
-(lane) and 3,567 (combine) hold buffers called for by the skew of their
-trees, gave 113.616 and 96.768 um and a top of 590.976 um (6.08:1,
-runs/route_first_pass.rst). The areas still include 2,268 and 2,295 hold
-buffers, most of them on scan inputs, so this outline is an upper bound
-until the chains are ordered by clock leaf.
+=============  ==========  ==============  ======  ============  ==========  ================  ============
+Level          Derivation  Cells and taps  Target  Core (um2)    Core width  Die (um)          Utilization
+                           (um2)                   incl. SRAMs   (um)                          on that die
+=============  ==========  ==============  ======  ============  ==========  ================  ============
+are_lane       First       3,311.1         52%     7,736.9       105.350     107.568 x 77.760  52.08%
+are_lane       Second      3,318.6         52%     7,751.3       105.546     108.000 x 77.760  51.90%
+are_combine    First       3,160.9         54%     6,538.2       89.028      91.584 x 77.760   53.90%
+=============  ==========  ==============  ======  ============  ==========  ================  ============
+
+The top then measures 20.304 + 4 x 108.000 + 91.584 + 4 x 2.16 + 10.8 =
+563.328 um by 97.2 um (5.80:1, 54,755 um2), against 551.664 x 97.2 um
+(5.68:1) before. The second pass's layouts, whose chains were stitched by
+place alone, held 2,268 (lane) and 2,295 (combine) hold buffers and would
+have needed 110.160 and 94.608 um. With the chains ordered by leaf the
+final layouts hold 1,221 and 742.
 
 7.3 Partitions
 --------------

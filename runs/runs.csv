@@ -36,3 +36,9 @@ lane_chains_by_leaf_trial,are_lane,7_grt,14.7,0,6.0,0,not routed,3311,22840,lane
 top_third_grt,are_top,7_grt,-156.5,-421.2,-114.0,1148,not routed,,,third_pass_top.rst
 top_third_route,are_top,8_route,,,,1148,699,,,third_pass_top.rst
 top_third_eco_final,are_top,final,-166.7,-2372,-74.5,1363,619,3381,21704,third_pass_top.rst
+chains_by_leaf_lane,are_lane,7_grt,14.7,0,6.0,0,not routed,3311,22840,partition_outline.rst
+chains_by_leaf_combine,are_combine,7_grt,9.6,0,6.0,0,not routed,3161,19756,partition_outline.rst
+outline_lane_107,are_lane,7_grt,7.1,0,6.1,0,not routed,3319,22929,partition_outline.rst
+outline_lane_final,are_lane,final,25.6,0,4.5,0,0,3323,23004,partition_outline.rst
+outline_combine_final,are_combine,final,12.6,0,4.4,0,0,3171,19880,partition_outline.rst
+outline_top_place,are_top,5_place,-92.2,-923.3,2.3,966,not routed,2909,16921,partition_outline.rst
