@@ -97,9 +97,9 @@ set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 set utilization [expr {$cell_area / ($core_area - $blocked)}]
 if {[info exists target_utilization($level)]} {
   set target $target_utilization($level)
-  check [expr {abs($utilization - $target) <= $utilization_tolerance}] \
-    [format "utilization %.1f%% against %.0f%% +/- %.0f points" \
-      [expr {100 * $utilization}] [expr {100 * $target}] [expr {100 * $utilization_tolerance}]]
+  check [expr {$utilization <= $target && $utilization >= $target - $placement_growth}] \
+    [format "utilization %.1f%% within %.0f points under the final layout's %.0f%%" \
+      [expr {100 * $utilization}] [expr {100 * $placement_growth}] [expr {100 * $target}]]
 } else {
   puts [format "# utilization %.1f%%, no target at this level" [expr {100 * $utilization}]]
 }

@@ -23,10 +23,14 @@ set core_margin(are_combine) {1.080 2.160}
 set core_margin(are_top)     {0.540 0.270}
 
 # Utilization targets
-# Standard-cell area with taps over the core less macros and their halos
+# Standard-cell area with taps over the core less macros and their halos, on
+# the final layout. The tree's buffers and its hold repair add about 3.5
+# points after placement (lane 48.8% placed and 51.9% final), so a placed
+# partition lies at most at its target and at most 5 points under it.
 set target_utilization(are_lane)    0.52
 set target_utilization(are_combine) 0.54
 set utilization_tolerance           0.02
+set placement_growth                0.05
 
 # Macro halos (x, y) in um
 set macro_halo(are_lane)    {1.512 1.080}
