@@ -93,11 +93,11 @@ set_output_delay {*}$reg_outside  -max [expr {0.5 * $reg_period}]  $scan_reg_out
 set_output_delay {*}$reg_outside  -min 0.0                         $scan_reg_outputs
 
 # This mode holds scan_en at 0, so every scan flip-flop takes its functional
-# input and no scan input reaches a register's state; the scan inputs are
-# timed in the shift mode only. The bench changes them at random in every
-# functional run, on the RTL and on the netlists, where a path from them
-# would show as a wrong result.
-set_false_path -from [get_ports {scan_in[*]}]
+# input and no scan input reaches a register's state; their setup is timed
+# in the shift mode only, and their hold check stays. The bench changes them
+# at random in every functional run, on the RTL and on the netlists, where a
+# path from them would show as a wrong result.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # ----------------------------------------------------------------------------
 # Resets and clock crossings

@@ -79,7 +79,8 @@ proc leaf_cells {} {
 # A buffer that drives registers and further tree cells is not delayed at
 # its input, which would delay the cells behind it as well. Its registers
 # move behind a delay buffer of their own, at their centre, which becomes
-# their leaf.
+# their leaf and keeps a name of its own, so that later passes take it for
+# a leaf.
 proc split_leaf {driver sinks} {
   global delay_buffer
   set block [ord::get_db_block]
@@ -94,8 +95,8 @@ proc split_leaf {driver sinks} {
   set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set count [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clock_delay_*]]
-  set buffer [add_buffer clock_delay_$count $delay_buffer $x $y $net]
+  set count [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clock_leaf_*]]
+  set buffer [add_buffer clock_leaf_$count $delay_buffer $x $y $net]
   set output [[$buffer findITerm Y] getNet]
   foreach iterm $iterms {
     $iterm disconnect
@@ -172,6 +173,7 @@ proc balance_leaves {rounds estimate} {
       }
       lset leaves $index [list $head $sinks $mixed]
     }
+    detailed_placement
     puts [format "leaf balance %d: leaves %.1f to %.1f ps, target %.1f ps, %d leaves early, %d delay buffers, %d leaves split" \
       $round [lindex $aims 0] [lindex $aims end] $target $early $inserted $split]
     if {$inserted == 0} break

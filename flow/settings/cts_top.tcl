@@ -13,9 +13,10 @@ set top_clock_wire_rc(capacitance) 0.170
 # Longest clock net behind one buffer
 set top_clock_max_wire_um 60.0
 
-# Delay of one BUFx2 delay buffer at the head of a chain at SS, with its
-# short wire, as the balance rounds read it
-set delay_step_ps 16.0
+# Delay of one BUFx2 delay buffer of a legalized chain at SS, with its
+# wire: the fourth pass's chains took 23 to 29 ps a buffer on the global
+# route, against the 16 ps that an unlegalized chain reads
+set delay_step_ps 24.0
 
 # Hold repair after the tree
 # The top's scan chains run between register groups that the trunk and the
@@ -33,9 +34,9 @@ set hold_buffer_percent 60
 # Leaf balance of the top's own registers: rounds of whole delay buffers
 # ahead of the leaf buffers and gates that arrive more than the balance
 # tolerance before the target quantile of all leaves
-set leaf_balance_rounds   4
+set leaf_balance_rounds   6
 set leaf_balance_quantile 0.9
-set leaf_lead_ps        20.0
+set leaf_lead_ps        40.0
 set leaf_lead_registers {lane_in_flit* stream*.u_port.lane_valid*}
 
 # Clock gates
