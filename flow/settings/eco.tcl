@@ -18,10 +18,10 @@ set eco_max_wire_um 80
 
 # Hold chains: the delay one buffer adds at each corner, as first assumed,
 # and at SS against setup
-set eco_hold_buffer        BUFx2_ASAP7_75t_R
-set eco_hold_step_ps(SS)   24.0
-set eco_hold_step_ps(FF)   14.0
-set eco_setup_step_ps      26.0
+set eco_hold_buffer        HB3xp67_ASAP7_75t_R
+set eco_hold_step_ps(SS)   52.0
+set eco_hold_step_ps(FF)   27.0
+set eco_setup_step_ps      55.0
 set eco_hold_rounds        4
 
 # The router routes every net again and stops after these iterations
