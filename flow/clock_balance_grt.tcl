@@ -35,9 +35,10 @@ foreach side $grt_clock_balance_passes {
   }
   detailed_placement
   foreach inst [$block getInsts] {
-    if {[string match clock_delay_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+    if {[string match clock_delay_* [$inst getName]] || [string match clock_leaf_* [$inst getName]]} { $inst setPlacementStatus FIRM }
   }
-  global_route -congestion_iterations $congestion_iterations {*}$global_route_options
+  global_route -congestion_iterations $congestion_iterations {*}$global_route_options \
+    -congestion_report_file $out_dir/reports/7_grt_congestion_clock.rpt
 }
 
 estimate_parasitics -global_routing

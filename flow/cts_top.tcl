@@ -215,7 +215,7 @@ set leaves [balance_leaves $leaf_balance_rounds {estimate_parasitics -placement}
 lassign [balance_sides $chains $top_head $balance_rounds {estimate_parasitics -placement}] chains top_head
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[string match clock_delay_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+  if {[string match clock_delay_* [$inst getName]] || [string match clock_leaf_* [$inst getName]]} { $inst setPlacementStatus FIRM }
 }
 estimate_parasitics -placement
 puts [format "balanced: top %.1f ps, partitions %s ps" [mean_clock_arrival core_clk SS] \

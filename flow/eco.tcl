@@ -49,9 +49,10 @@ foreach inst [$block getInsts] {
 }
 
 # Late clock leaves
-# The balance counted 16 ps for each delay buffer, but the buffers of a
-# legalized chain took 23 to 29 ps each, so leaves with long chains arrive
-# late (up to 58 ps after the median on the fourth pass's global route). On
+# The balance counts whole delay buffers at an assumed delay, and a chain
+# that comes out slower than assumed leaves its leaf late: on the fourth
+# pass, which counted 16 ps a buffer, legalized chains took 23 to 29 ps a
+# buffer and one leaf ended 58 ps after the median on the global route. On
 # the routed extraction, a leaf more than the tolerance after the median of
 # all leaves loses delay buffers of its own chain, nearest the leaf first,
 # as long as it stays at or after the median.
