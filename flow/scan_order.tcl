@@ -16,13 +16,17 @@ proc net_sinks {net} {
   return $sinks
 }
 
-# A load leads to the scan output when it is the port's gate or a buffer
-# from which only buffers lead there.
+# A load leads to the scan output when it is the port's gate, or a buffer
+# that drives the scan_out port or from which only buffers lead there.
 proc leads_to_scan_out {iterm} {
   set inst [$iterm getInst]
   if {[string match scan_out_gate_* [$inst getName]]} { return 1 }
   if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
-  foreach sink [net_sinks [[$inst findITerm Y] getNet]] {
+  set output [[$inst findITerm Y] getNet]
+  foreach bterm [$output getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { return 1 }
+  }
+  foreach sink [net_sinks $output] {
     if {[leads_to_scan_out $sink]} { return 1 }
   }
   return 0

@@ -42,3 +42,8 @@ outline_lane_107,are_lane,7_grt,7.1,0,6.1,0,not routed,3319,22929,partition_outl
 outline_lane_final,are_lane,final,25.6,0,4.5,0,0,3323,23004,partition_outline.rst
 outline_combine_final,are_combine,final,12.6,0,4.4,0,0,3171,19880,partition_outline.rst
 outline_top_place,are_top,5_place,-92.2,-923.3,2.3,966,not routed,2909,16921,partition_outline.rst
+top_fourth_grt,are_top,7_grt,-8.7,-24.7,-77.1,1015,not routed,,,fourth_pass_top.rst
+top_fourth_route,are_top,8_route,,,,1015,1809,,,fourth_pass_top.rst
+top_fourth_eco_final,are_top,final,-148.7,-745.2,-51.3,1881,1853,3698,26107,fourth_pass_top.rst
+top_tree_trial_grt,are_top,7_grt,-4.6,-10.0,-73.2,,not routed,,,fourth_pass_top.rst
+top_eco_hb3_trial,are_top,8_eco,,,,1788,not routed,,,fourth_pass_top.rst

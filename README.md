@@ -13,20 +13,21 @@ hardened levels: `are_lane` (placed four times), `are_combine` and `are_top`.
 
 ## Status
 
-The partitions' layouts were built from commit e20b2cc and their sign-off
-figures recorded at commit 3ca954b. The top's third pass was built from
-commit fe5e320 on those partitions' views and signed off at that commit
-(runs/third_pass_top.rst). Each figure names its run in the table. Every
-level is routed to a GDS with its hand-off views, and every level has had a
-full `signoff` run. The lane and the combine read **SIGNOFF PASS**. The
-top's full run read SIGNOFF FAIL on its record check alone, because
-runs/signoff.csv still held the second pass's figures; with the third
-pass's figures recorded, the record check passes (a run of lock, design,
-bench, placement, routing, power, slack and record). Its other failures,
+The partitions' layouts on their derived outlines were built from commit
+ca557a5 and signed off there (runs/partition_outline.rst); commit 2225944
+changed only the placed floorplan check, and their stages' inputs were
+matched to it. The top's fourth pass was built from commit 3ef6cfc on the
+partitions' previous views (second pass, 105.408 and 90.288 um wide) and
+signed off at commit eaeed7d (runs/fourth_pass_top.rst); it has not yet
+been built on the new outlines. Each figure names its run in the table.
+Every level is routed to a GDS with its hand-off views, and every level has
+had a full `signoff` run. The lane and the combine read **SIGNOFF PASS**.
+The top reads SIGNOFF FAIL on crossings (the functional mode's false path
+on the scan inputs), levels (the partitions' reports predate the top's reset
+change) and record (its new figures, now recorded), and its other misses,
 routing, DRC, LVS, slack, electrical, clocks and IR drop, are in
-signoff/pending with their figures, so the top stands OPEN. Its route is
-not finished (619 router markers), and its tree, rebuilt in this pass, still
-clocks the stream input registers up to 93 ps from the mean after routing.
+signoff/pending with their figures, so the top stands OPEN. Its route is not
+finished (1,853 router markers).
 
 The table gives the requirements' targets against what has been measured.
 Timing is at SS (0.63 V, 100 C) for setup and at SS, TT and FF for hold,
@@ -35,25 +36,26 @@ propagated clocks and extracted parasitics, from the `signoff` runs.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 0.9375 ns | lane +13.4 ps, combine +7.2 ps; top -166.7 ps on 44 endpoints (core reset register to the multicast ports through the ECO's repeaters) | `signoff run`, both modes |
-| Hold at SS, TT and FF | met | lane +2.9 ps, combine +2.1 ps; top -62.3 ps at SS (170 endpoints) and -74.5 ps at FF (716) after the ECO's 3,107 hold buffers | `signoff run` |
-| Port-register skew | 5% of the period (46.9 ps) | lane 18.2 ps, combine 10.1 ps; top 93.1 ps at SS, 75.6 at TT, 69.2 at FF | `signoff run`, clocks |
-| Clock insertion and skew | plan: under 350 ps, port registers within 30 ps | 328.2 to 491.6 ps across all 24,943 registers at SS (mean 408.8 ps); top's port registers up to +82.8 ps (SS) and +89.1 ps (FF) | `make clock-tree` (flat) |
+| Core clock, setup at SS | 0.9375 ns | lane +25.6 ps, combine +12.6 ps (derived outlines); top -148.7 ps on 12 endpoints inside the multicast 2 port's outstanding count | `signoff run`, both modes |
+| Hold at SS, TT and FF | met | lane +4.5 ps, combine +4.4 ps; top -10.3 ps at FF on 13 endpoints (functional), -51.3 ps at SS on 2 scan inputs (shift) | `signoff run` |
+| Port-register skew | 5% of the period (46.9 ps) | lane 22.9 ps, combine 13.1 ps; top 67.6 ps at SS (9 of 1,556), 55.3 at TT, 48.1 at FF (1 each) | `signoff run`, clocks |
+| Clock insertion and skew | plan: under 350 ps, port registers within 30 ps | 456.8 to 568.8 ps across all 24,968 registers at SS (mean 516.5 ps); top's port registers within -37.8 ps (SS) and +27.8 ps (FF) | `make clock-tree` (flat) |
+| Clock slew at TT | 60 ps | top 63.7 ps on 37 of 4,322 pins | `signoff run`, clocks |
 | Throughput | 1.0 pair per cycle | 1.0000 | bench run `workload` |
 | Credit return | at most 6 cycles from the read | 1 cycle by design; 7 cycles from flit on the pins to its credit | spec 9.4, bench run `smallest` |
 | Coverage | 90% of lines and branches | 100% (545 of 545 lines, 249 of 249 branches) | `signoff --only coverage`, in CI |
-| Stream and multicast paths | 375 ps budget, plan under 250 ps | stream in 298.8 ps (behind hold buffers), stream credit 184.2 ps, multicast out 223.3 to 253.3 ps, multicast credit 154.8 ps | routed top, `make report-are_top REPORT_STAGE=final PARASITICS=spef` |
+| Stream and multicast paths | 375 ps budget, plan under 250 ps | placed: stream in 129.7 ps, credit 173.8 ps, multicast out 174.6 to 175.1 ps, multicast credit 118.7 ps; routed: stream in 343.9 ps (behind hold buffers), credit 206.8 ps, multicast out 220.0 to 266.2 ps, multicast credit 237.7 ps | `make report-are_top`, placed and `REPORT_STAGE=final PARASITICS=spef` |
 | ECO paths (R1) | about 350 ps | mcast0 369.7 ps, mcast1 358.4 ps out; credits 326.6 and 256.2 ps (global route, estimates) | runs/eco_trial.rst |
-| SLVT share | at most 35% | lane 19.0%, combine 12.6%, top 5.2%, 15.9% overall | `make slvt-share` |
-| Utilization | lane 52%, combine 54% | lane 54.7%, combine 56.7% | `make utilization` |
-| Plain channels | at most 12 um | 2.16 um between partitions, 10.26 um east reserve | `make utilization` |
-| Static IR drop | partition 1.0%, top 2.0% | lane 0.82%, combine 0.45%; top 3.84% (VDD) and 3.87% (VSS) from 16 um bump pads | `signoff run` |
-| Power at SS | | lane 40.6 mW, combine 24.4 mW, whole engine 192.8 mW (SRAMs at 3 mW each) | `signoff run`, bench workload on the final netlist |
-| DRC, LVS, routing | clean | lane and combine pass; top 619 router markers after the ECO's eleven iterations, 125 DRC markers on 112 of 560 windows, 79 shorts in LVS | `signoff run` |
+| SLVT share | at most 35% | lane 19.9%, combine 13.7% (derived outlines); top 4.3%; 15.4% overall on the fourth pass's layouts | `make slvt-share` |
+| Utilization | lane 52%, combine 54% | lane 51.90%, combine 53.90% on the derived outlines (108.000 and 91.584 um wide) | `checks/utilization.tcl`, runs/partition_outline.rst |
+| Plain channels | at most 12 um | 2.16 um between partitions, 10.24 um east reserve | `make utilization` |
+| Static IR drop | 3% per rail; partition 1.0%, top 2.0% | own check, SRAMs at 3 mW, on the layouts of the fourth pass: lane 0.82%, combine 0.22%, top 1.651% (VDD) and 1.667% (VSS); `signoff`, SRAMs at 8.87 mW: lane 0.50% and combine 0.50% (derived outlines), top 3.85% and 3.88% | `make ir-drop`, `signoff run` |
+| Power at SS | | lane 40.6 mW, combine 24.3 mW, whole engine 194.1 mW (sign-off's SRAM power) | `signoff run`, bench workload on the final netlist |
+| DRC, LVS, routing | clean | lane and combine pass; top 1,853 router markers, 297 DRC markers on 112 of 560 windows, 214 shorts in LVS | `signoff run` |
 | Routing layers | partitions to M5, top to M7 | partitions M2 to M5, top M2 to M7 | `signoff run`, routing |
-| Size | lane 21,000, combine 18,000, top 13,000 | 24,048, 21,430 and 21,704 placed cells (with hold buffers, the top's clock delay buffers and its ECO's 4,364 cells); 139,326 in all | final layouts |
-| Outline | strip of about 6:1 | 551.664 x 97.2 um (5.68:1) as built; 574.992 x 97.2 um (5.92:1) from the second pass's final cell area | spec 7.1 and 7.2 |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, combine PASS; top OPEN (routing, DRC, LVS, slack, electrical, clocks and IR drop fail, all listed) | `make signoff`, signoff/pending |
+| Size | lane 21,000, combine 18,000, top 13,000 | 23,004 and 19,880 placed cells on the derived outlines; top 26,107 (with the ECO's 7,937 cells, 6,700 of them hold buffers) | final layouts |
+| Outline | strip of about 6:1 | 551.664 x 97.2 um (5.68:1) as the fourth pass was built; 563.328 x 97.2 um (5.80:1) on the derived outlines (placed) | spec 7.1 and 7.2 |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, combine PASS; top FAIL (crossings, levels, record) and OPEN (routing, DRC, LVS, slack, electrical, clocks and IR drop, all listed) | `signoff run`, signoff/pending |
 
 ## What is closed and what is open
 
@@ -65,68 +67,56 @@ flow through synthesis, scan, floorplan, power grid, placement, clock tree,
 global and detailed route, final database, GDS and hand-off views (LEF,
 Liberty per corner, netlist, SPEF, SDC) at every level, with a timing ECO
 stage on the top's routed database (flow/eco.tcl). The lane and the
-combine are signed off. Each SRAM's clock pins hang on a buffer of their
-own, which took the partitions' port skew from 69 and 128 ps to 18 and
-10 ps and cleared the combine's hold and slew misses
-(runs/sram_clock_and_west_region.rst, runs/second_pass.rst). On the final
+combine are signed off on outlines derived from their final cell area,
+with their chains ordered by clock leaf, and meet their utilization
+targets. The core reset reaches its loads through 26 distribution copies,
+which cleared the third pass's 44 reset paths. The top's tree is balanced
+again on the global route's parasitics, which took its port registers from
+469 over the skew limit to 9, and the ECO sizes hold on the routed
+extraction, which took the hold misses at FF from 716 to 13. On the final
 netlists the scan flush passes through all 24 chains, the four-state reset
-simulation sees no unknown output, and flat timing, utilization, SLVT share,
-the clock tree and IR drop have been measured by the project's own checks.
-The top's structure, crossings, equivalence, RTL comparison, gate-level
-simulation, bench, coverage and power pass in `signoff`.
+simulation sees no unknown output, and the project's own IR-drop check
+passes at every level with each SRAM at 3 mW.
 
 Open:
 
-- The top's route is not clean: 619 router markers, 125 DRC markers and 79
-  LVS shorts remain where the multicast buses leave the combine. The third
-  pass put the mirrored lanes' pins on the top's M5 tracks, which had
-  caused most of the second pass's 3,644 markers, and the main route ended
-  at 699 markers after eight iterations. The ECO stage then routes every
-  net again (runs/third_pass_top.rst). The RTL change that the congestion
-  calls for is not made: the four multicast FIFOs store the same flits, so
-  moving them into the combine, or one store for each channel's pair of
-  ports, takes most of those cells out of the channels.
-- The top's tree (clock gate copies, a root buffer, a quantile leaf
-  balance) brought the tree stage's insertion from 439 to 377 ps at SS, and
-  ordering the top's chains by clock leaf cut the scan inputs that miss hold
-  from 689 to 27 at that stage. After routing, however, its insertion reads
-  328 to 492 ps, the multicast port registers arrive up to 93 ps before the
-  mean and the stream input registers up to 89 ps after it, and clock slew
-  at TT reaches 192 ps on 200 pins. The tree builder still gives the gates a
-  tree of their own whose clusters span up to 140 um, and its register tree
-  drives leaves across the partition row on long wires. A trunk along both
-  channels with taps for the gates is the next step.
-- The top's hold is repaired by the ECO stage's delay chains (3,107
-  buffers), on placement estimates: after routing, hold still misses by
-  62.3 ps at SS and 74.5 ps at FF on 716 endpoints, and the chains make the
-  stream input paths 298.8 ps long. Setup misses by 166.7 ps on 44 reset
-  paths to the multicast ports, which the ECO's repeaters lengthened; 79
-  pins exceed the 0.32 ns slew at SS.
-- The top's static drop reads 3.84% (VDD) and 3.87% (VSS) in `signoff`
-  with each bump on a 16 um pad that feeds the M7 straps beneath it, the
-  supply model now stated in the integration notes, against 7.1% with one
-  point a bump; its share is 2.0%. The project's own check reads 1.70% and
-  1.84%, but it loads each lane with 17.14 mW against the 40.6 mW of the
-  lane's sign-off power, so its pass is not taken and the check's load must
-  be corrected.
-- The partitions miss their utilization targets (54.7% and 56.7% against
-  52% and 54%). Most of their hold buffers (1,474 of 2,268 and 1,898 of
-  2,295) sit on scan inputs, because chains are stitched by place before
-  the tree exists. A trial that ordered the lane's chains by clock leaf
-  halved its hold buffers but reached only 53.3%
-  (runs/lane_chains_by_leaf.rst), so the outline derived in the
-  specification's section 7.2 is needed as well.
-- Port paths over the 250 ps that the base layout keeps for the ECO: the
-  stream inputs (298.8 ps, behind hold buffers), two multicast outputs
-  (251.3 and 253.3 ps) and the scan inputs (372.7 ps, within their own
-  budgets).
-- `make signoff` was last run on the built tree at the second pass. In
-  this pass the top's full `signoff` run and `make own-checks` ran on the
-  third pass's layout: the reset and scan simulations pass through all 24
-  chains, every own check's failing case fails as it should, and flat
-  timing, the flat clock tree and the partitions' utilization fail (listed
-  in signoff/pending). It has not been run from a clean checkout, which
-  rebuilds every level first.
+- The top's route is not clean: 1,853 router markers, 297 DRC markers and
+  214 LVS shorts (619, 125 and 79 on the third pass). The ECO added 7,937
+  cells, 6,700 of them hold buffers on the stream inputs, and its global
+  route overflowed 1,881 times, around the combine's north-west corner and
+  the stream inputs' chains in both channels. HB3xp67 hold buffers need
+  3,065 cells in place of 6,700 (trial, not routed). The RTL change that
+  the congestion also calls for is not made: the four multicast FIFOs store
+  the same flits, so moving them into the combine, or one store for each
+  channel's pair of ports, takes most of those cells out of the channels.
+- Setup misses by 148.7 ps on 12 paths inside the multicast 2 port: its
+  outstanding count, read by the register block in the west region, stands
+  apart, and the ECO's repair on placement estimates did not see the miss.
+  A register copy of the count for reads would keep the count local.
+- The stream input registers need about 50 ps of data delay at SS for hold,
+  because their inputs have no minimum delay outside and the tree's 5% OCV
+  on about 520 ps of insertion exceeds their lead. The next pass's tree
+  (24 ps a delay buffer, legalized rounds, a 40 ps lead) took the insertion
+  on the global route from 524 to 480 ps and these misses from 1,021 to 916
+  (trial).
+- The top's port registers reach 67.6 ps from the mean at SS (9 of 1,556),
+  behind leaves that the tree stage split and the balance on the global
+  route then skipped; the next pass keeps them as leaves. Clock slew at TT
+  reaches 63.7 ps on 37 pins against 60 ps, and 48 pins exceed the 0.32 ns
+  data slew at SS.
+- The functional mode's false path on the scan inputs made the crossings
+  check count 20 unlisted crossings and hid two scan inputs' hold from the
+  ECO; the constraint is now for setup only, which keeps their hold check,
+  and takes effect when the top is built again.
+- The sign-off's IR check reads 3.85% and 3.88% against the top's 2.0%
+  share, because the locked limits add 3 mW to each SRAM model's own
+  5.87 mW where the requirements fix 3 mW a SRAM; this limit misstates the
+  requirement and is listed in signoff/pending. The own check passes.
+- The placed floorplan check now holds a partition between its final
+  target and 5 points under it, since the tree and its hold repair add about
+  3.5 points after placement.
+- `make signoff` has not been run from a clean checkout, which rebuilds
+  every level first.
 - The ECO revision (`are_top_eco`) is not started; the trial misses the
   moved output paths by 19.7 and 8.4 ps.
 - Three mutants survive that no port of `are_top` can show: a flushed sum
@@ -171,7 +161,7 @@ also needs Rumur (Debian package `rumur`, `make model-deps`).
 | `make ci` | The test command: `signoff` lock, design, bench, coverage and mutant checks of every level, the lane through placement, `signoff --early` on every level and the floorplan check |
 | `make views-are_lane` (and `are_combine`, `are_top`) | Flow of one level to its GDS and hand-off views in build/LEVEL/views |
 | `make place-are_lane` (and `cts-`, `grt-`, `route-`, `final-`, `gds-`) | Flow of one level through that stage |
-| `make eco-are_top` | The top's timing ECO on its routed database (repeaters, setup repair, hold chains, route again) |
+| `make eco-are_top` | The top's timing ECO on its routed database (late clock leaves trimmed, hold chains sized on the routed extraction, repeaters, setup repair, route again) |
 | `make signoff` | Every level from a clean checkout to its views, `signoff run` of each level, and the project's own checks with their expected failures (outside CI) |
 | `make own-checks` | The project's own checks below with their expected failures, on the final layouts |
 | `make layout-checks`, `make reset-sim`, `make scan-sim` | The project's own checks on the final layouts (`LAYOUT_CHECK_STAGE=place` or `SIM_STAGE=place` for the placed ones) |
