@@ -18,8 +18,8 @@ ca557a5 and signed off there (runs/partition_outline.rst); commit 2225944
 changed only the placed floorplan check, and their stages' inputs were
 matched to it. The top's fourth pass was built from commit 3ef6cfc on the
 partitions' previous views (second pass, 105.408 and 90.288 um wide) and
-signed off at commit eaeed7d (runs/fourth_pass_top.rst); it has not yet
-been built on the new outlines. Each figure names its run in the table.
+signed off at commit 333fec2, its figures recorded at commit eaeed7d
+(runs/fourth_pass_top.rst); it has not yet been built on the new outlines. Each figure names its run in the table.
 Every level is routed to a GDS with its hand-off views, and every level has
 had a full `signoff` run. The lane and the combine read **SIGNOFF PASS**.
 The top reads SIGNOFF FAIL on crossings (the functional mode's false path
