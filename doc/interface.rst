@@ -106,6 +106,8 @@ the next.
 
 Addresses are word addresses on ``reg_addr``. An address not in the table
 reads as zero and ignores writes. Bits not listed read as zero.
+MCAST_STATUSn returns the count and tag as they stood one core clock cycle
+before the read samples them; a port at rest reads its exact state.
 
 =======  ===============  ======  ==========  ==================================
 Addr     Name             Access  Reset       Fields

@@ -365,6 +365,10 @@ each flit sent and falls for each ``mcastN_credit`` pulse, and a flit is sent
 only while the count is below the port's MCAST_LIMIT. The limit can be written
 at any time. A credit that arrives with a count of zero is ignored. The count
 is cleared by the core reset, which also resets the receivers' link logic.
+The register block reads a copy of the count and of the next tag, registered
+in the port one core cycle after the counters, so that the counters stay
+beside the port logic that updates them and only the copy is pulled towards
+the register block.
 
 5.3 Stream table and rounds
 ---------------------------

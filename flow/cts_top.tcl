@@ -24,35 +24,6 @@ set block [ord::get_db_block]
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set root_net [$block findNet core_clk]
 
-# Scan outputs held low in functional mode
-# Most chains end on data flops without a reset, so an ungated scan_out
-# would stay unknown after reset. Each port's output buffer gets an AND with
-# scan_en ahead of it, so that the port stays buffered and keeps its net.
-set scan_enable_net [[$block findBTerm scan_en] getNet]
-for {set index 0} {$index < 24} {incr index} {
-  set bterm [$block findBTerm "scan_out\[$index\]"]
-  set port_net [$bterm getNet]
-  set buffer ""
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
-  }
-  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
-    error "scan_out\[$index\] has no output buffer"
-  }
-  set buffer_input [$buffer findITerm A]
-  set chain_net [$buffer_input getNet]
-  lassign [$buffer getLocation] x y
-  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] scan_out_gate_$index]
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
-  $buffer_input disconnect
-  [$gate findITerm A] connect $chain_net
-  [$gate findITerm B] connect $scan_enable_net
-  set gated_net [odb::dbNet_create $block scan_out_gated_$index]
-  [$gate findITerm Y] connect $gated_net
-  $buffer_input connect $gated_net
-}
-
 # Partition clock pins off the tree
 set partition_pins {}
 foreach inst [$block getInsts] {

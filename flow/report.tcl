@@ -139,7 +139,12 @@ proc port_path_delays {groups} {
         set worst_path "[get_full_name [[$path start_path] pin]] -> [get_full_name [$end pin]]"
       }
     }
-    lappend lines [format "port_%-14s %6.1f  %s" $name $worst $worst_path]
+    if {$worst_path eq ""} {
+      # Held constant in this mode, such as scan_out behind its gate
+      lappend lines [format "port_%-14s   none  no path timed in this mode" $name]
+    } else {
+      lappend lines [format "port_%-14s %6.1f  %s" $name $worst $worst_path]
+    }
   }
   return $lines
 }

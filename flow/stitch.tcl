@@ -144,4 +144,30 @@ foreach chain $chains {
 close $order_file
 close $report
 
+# Scan outputs of the top held low in the functional mode
+# Most chains end on data flops without a reset, so an ungated scan_out
+# would stay unknown after reset. Each port gets an AND with scan_en beside
+# it, placed now so that placement and its repair see the same ports as the
+# final layout: in the functional mode scan_en is 0 and no scan_out path is
+# timed, in the shift mode the AND is part of the chain's last path.
+if {$level eq "are_top"} {
+  set scan_enable_net [[$block findBTerm scan_en] getNet]
+  set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+  for {set index 0} {$index < 24} {incr index} {
+    set bterm [$block findBTerm "scan_out\[$index\]"]
+    set chain_net [$bterm getNet]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set gate [odb::dbInst_create $block $and_master scan_out_gate_$index]
+    $gate setLocation [$box xMin] [$box yMin]
+    $gate setPlacementStatus PLACED
+    $bterm disconnect
+    [$gate findITerm A] connect $chain_net
+    [$gate findITerm B] connect $scan_enable_net
+    set gated_net [odb::dbNet_create $block scan_out_gated_$index]
+    [$gate findITerm Y] connect $gated_net
+    $bterm connect $gated_net
+  }
+  puts "scan_out: 24 ports gated with scan_en"
+}
+
 write_db $out_dir/5_2_stitch.odb

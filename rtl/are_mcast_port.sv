@@ -13,8 +13,8 @@ module are_mcast_port (
   output logic         mcast_valid,
   output logic [127:0] mcast_flit,
   input  logic         mcast_credit,
-  output logic [7:0]   outstanding,
-  output logic [15:0]  next_tag
+  output logic [7:0]   status_outstanding,
+  output logic [15:0]  status_tag
 );
 
   // ==========================================================================
@@ -69,8 +69,9 @@ module are_mcast_port (
   // Outstanding count
   // ==========================================================================
 
-  logic credit_in;
-  logic credit_taken;
+  logic       credit_in;
+  logic       credit_taken;
+  logic [7:0] outstanding;
 
   // A credit with nothing outstanding is ignored
   assign credit_taken = credit_in & (outstanding != 8'd0);
@@ -90,8 +91,9 @@ module are_mcast_port (
   // Output register and tag
   // ==========================================================================
 
-  logic send_clock;
-  logic tag_clock;
+  logic        send_clock;
+  logic        tag_clock;
+  logic [15:0] next_tag;
 
   are_clock_gate u_output_gate (
     .clk       (core_clk),
@@ -135,6 +137,24 @@ module are_mcast_port (
 
   // Every flit sent frees its FIFO entry
   assign pop_credit = mcast_valid;
+
+  // ==========================================================================
+  // Status copy
+  // ==========================================================================
+
+  // The register block reads a copy of the count and the tag, one cycle
+  // old, so that the counters stay beside the port logic that uses them. A
+  // register read is synchronized across several core cycles, so the copy
+  // is never older than the read's own latency allows.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      status_outstanding <= 8'd0;
+      status_tag         <= 16'd0;
+    end else begin
+      status_outstanding <= outstanding;
+      status_tag         <= next_tag;
+    end
+  end
 
   // ==========================================================================
   // Checks

@@ -344,18 +344,18 @@ module are_top (
 
   for (genvar p = 0; p < 4; p++) begin : mcast
     are_mcast_port u_port (
-      .core_clk     (core_clk),
-      .core_reset_n (core_reset_n[21+p]),
-      .scan_en      (scan_en),
-      .push         (flit_valid[p]),
-      .push_body    (flit_body),
-      .pop_credit   (flit_credit[p]),
-      .limit        (mcast_limit[8*p +: 8]),
-      .mcast_valid  (mcast_valid[p]),
-      .mcast_flit   (mcast_flit[128*p +: 128]),
-      .mcast_credit (mcast_credit[p]),
-      .outstanding  (mcast_outstanding[8*p +: 8]),
-      .next_tag     (mcast_next_tag[16*p +: 16])
+      .core_clk           (core_clk),
+      .core_reset_n       (core_reset_n[21+p]),
+      .scan_en            (scan_en),
+      .push               (flit_valid[p]),
+      .push_body          (flit_body),
+      .pop_credit         (flit_credit[p]),
+      .limit              (mcast_limit[8*p +: 8]),
+      .mcast_valid        (mcast_valid[p]),
+      .mcast_flit         (mcast_flit[128*p +: 128]),
+      .mcast_credit       (mcast_credit[p]),
+      .status_outstanding (mcast_outstanding[8*p +: 8]),
+      .status_tag         (mcast_next_tag[16*p +: 16])
     );
   end
 
