@@ -24,5 +24,7 @@ set eco_hold_step_ps(FF)   27.0
 set eco_setup_step_ps      55.0
 set eco_hold_rounds        4
 
-# The router routes every net again and stops after these iterations
-set eco_droute_end_iteration 10
+# The router routes every net again and stops after these iterations. On the
+# fourth pass the last four of eleven iterations took 80 minutes and cut the
+# markers from 2,428 to 1,853.
+set eco_droute_end_iteration 6

@@ -29,6 +29,6 @@ set grt_clock_balance_passes {leaves leaves sides}
 # Detailed route
 # The timing ECO on the routed top removes every signal wire and routes the
 # whole top again, so this route only gives the ECO its extraction and stops
-# after four iterations. On the third pass, eight iterations left 699
-# markers.
-set droute_end_iteration 3
+# after its first iteration, which connects every net (22 minutes of the
+# fourth pass's 60 for four iterations).
+set droute_end_iteration 0
