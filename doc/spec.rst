@@ -365,10 +365,12 @@ each flit sent and falls for each ``mcastN_credit`` pulse, and a flit is sent
 only while the count is below the port's MCAST_LIMIT. The limit can be written
 at any time. A credit that arrives with a count of zero is ignored. The count
 is cleared by the core reset, which also resets the receivers' link logic.
-The register block reads a copy of the count and of the next tag, registered
-in the port one core cycle after the counters, so that the counters stay
-beside the port logic that updates them and only the copy is pulled towards
-the register block.
+The port compares its count against a copy of MCAST_LIMIT registered beside
+it, so a written limit takes effect one core cycle after the register block
+holds it. The register block reads a copy of the count and of the next tag,
+registered in the port one core cycle after the counters. Both copies keep
+the send decision and the counters beside the port, away from the register
+block in the west region.
 
 5.3 Stream table and rounds
 ---------------------------

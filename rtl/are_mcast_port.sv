@@ -72,10 +72,19 @@ module are_mcast_port (
   logic       credit_in;
   logic       credit_taken;
   logic [7:0] outstanding;
+  logic [7:0] limit_copy;
+
+  // The limit register stands in the register block, across the strip, so
+  // the send decision compares against a copy beside the port. A write
+  // takes effect one cycle later, and the copy follows the reset value
+  // within the reset.
+  always_ff @(posedge core_clk) begin
+    limit_copy <= limit;
+  end
 
   // A credit with nothing outstanding is ignored
   assign credit_taken = credit_in & (outstanding != 8'd0);
-  assign send         = (fill != 3'd0) & (outstanding < limit);
+  assign send         = (fill != 3'd0) & (outstanding < limit_copy);
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
