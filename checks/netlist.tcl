@@ -195,6 +195,23 @@ proc scan_flops {module} {
 # through the chains of hardened blocks found in ::block_chain(MASTER,INDEX). Returns a dict: end (the
 # scan_in bit, or the reason the walk stopped), flops (instance names from
 # scan_out back), length (flops including blocks'), inversions, blocks.
+# The net that a net is buffered from, through buffers only
+proc buffered_from {module net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {![info exists ::driver($module,$net)]} { return $net }
+    lassign $::driver($module,$net) instance pin pin_bit
+    if {$instance eq ""} { return $net }
+    if {$instance eq "="} {
+      set net $pin_bit
+      continue
+    }
+    set master $::cell($module,$instance)
+    if {![regexp {^(BUF|HB)} $master] || $pin ne "Y"} { return $net }
+    set net [lindex $::conn($module,$instance,A) 0]
+  }
+  return $net
+}
+
 proc trace_chain {module index} {
   set net "scan_out\[$index\]"
   set flops {}
@@ -240,7 +257,7 @@ proc trace_chain {module index} {
       incr inversions
       set net [lindex $::conn($module,$instance,A) 0]
     } elseif {[string match AND2* $master] && $pin eq "Y" &&
-              [lindex $::conn($module,$instance,B) 0] eq "scan_en"} {
+              [buffered_from $module [lindex $::conn($module,$instance,B) 0]] eq "scan_en"} {
       # A scan output gated by scan_en passes the chain in shift mode
       set net [lindex $::conn($module,$instance,A) 0]
     } else {

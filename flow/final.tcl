@@ -12,6 +12,20 @@ read_db $::env(ROUTED_DB)
 global_connect
 check_placement -verbose
 
+# Nets named after a port they do not reach
+# Once a port's buffer or gate stands between the port and its old net, that
+# net can keep the port's name, and the netlist would then join it to the
+# port (at the top, the partitions' scan outputs ahead of their gates).
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq $net} continue
+  set new_name "[string map {\[ _ \] {}} $name]_internal"
+  $net rename $new_name
+  puts "net $name renamed $new_name, apart from its port"
+}
+
 # Database and DEF go out before extraction, which drops the router's patches.
 write_db $final_dir/$level.odb
 write_def $final_dir/$level.def

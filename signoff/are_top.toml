@@ -82,6 +82,12 @@ from   = ["u_register_port.held_write", "u_register_port.held_address", "u_regis
 reason = "the request's command, held on reg_clk from the request until the acknowledge, is loaded on core_clk only by the access start, which follows the synchronized request level"
 
 [[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_combine.scan_in", "u_lane*.scan_in"]
+reason = "the scan inputs change only in the shift mode; in the functional mode scan_en holds every scan flip-flop on its functional input, so a scan input reaches no register's state, and the functional constraints take out its setup for that reason and keep its hold; the bench drives every scan input at random in every functional run"
+
+[[crossing]]
 scheme = "other"
 from   = ["u_register_port.core_read_data"]
 to     = ["u_register_port.captured_data"]
