@@ -111,7 +111,9 @@ set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set halo_x [lindex $macro_halo($level) 0]
 set sram_buffers {}
 set index 0
-foreach sram [lsort -unique [lmap item $sram_clock_pins {[lindex $item 0] getInst}]] {
+# By name: the handles' order changes from run to run.
+foreach sram_name [lsort -unique [lmap item $sram_clock_pins {[[lindex $item 0] getInst] getName}]] {
+  set sram [$block findInst $sram_name]
   set iterms {}
   foreach item $sram_clock_pins {
     if {[[lindex $item 0] getInst] eq $sram} { lappend iterms [lindex $item 0] }

@@ -47,3 +47,10 @@ top_fourth_route,are_top,8_route,,,,1015,1809,,,fourth_pass_top.rst
 top_fourth_eco_final,are_top,final,-148.7,-745.2,-51.3,1881,1853,3698,26107,fourth_pass_top.rst
 top_tree_trial_grt,are_top,7_grt,-4.6,-10.0,-73.2,,not routed,,,fourth_pass_top.rst
 top_eco_hb3_trial,are_top,8_eco,,,,1788,not routed,,,fourth_pass_top.rst
+top_fifth_status_copy_grt,are_top,7_grt,0.0,0.0,-86.4,1047,stopped in route,3025.4,18336,fifth_pass_top.rst
+top_fifth_place,are_top,5_place,0.0,0.0,2.1,,not routed,2892.6,17183,fifth_pass_top.rst
+top_fifth_grt,are_top,7_grt,0.0,0.0,-93.1,1080,not routed,,,fifth_pass_top.rst
+top_fifth_route,are_top,8_route,,,,1080,16016,,,fifth_pass_top.rst
+top_fifth_eco_final,are_top,final,-80.0,-235.5,-2.8,1784,2548,3443.5,22507,fifth_pass_top.rst
+lane_clean_checkout,are_lane,final,0.0,0.0,0.1,,0,3295.2,23004,fifth_pass_top.rst
+combine_clean_checkout,are_combine,final,0.0,0.0,2.7,,0,3142.6,19880,fifth_pass_top.rst

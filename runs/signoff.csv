@@ -35,16 +35,16 @@ are_top,bench_cycles,22936
 are_top,bench_pairs_per_cycle,1
 are_top,bench_reg_ack_cycles,6
 are_top,bench_stream_credit_cycles,7
-are_top,cell_area_um2,3637.94
-are_top,core_area_um2,53219.4
-are_top,die_area_um2,53621.7
+are_top,cell_area_um2,3443.5
+are_top,core_area_um2,54347
+are_top,die_area_um2,54755
 are_top,excepted_endpoints,300
 are_top,exceptions,15
-are_top,hold_slack_ns,-0.051254
+are_top,hold_slack_ns,-0.002833
 are_top,max_delays_ns,0.9375
 are_top,period_ns,0.9375
-are_top,power_mw,194.121
-are_top,setup_slack_ns,-0.148724
-are_top,synth_cells,13753
-are_top,timed_endpoints,21388
-are_top,wire_length_um,360858
+are_top,power_mw,194.15
+are_top,setup_slack_ns,-0.080016
+are_top,synth_cells,14005
+are_top,timed_endpoints,21912
+are_top,wire_length_um,3.5966e+05

@@ -14,20 +14,17 @@ hardened levels: `are_lane` (placed four times), `are_combine` and `are_top`.
 ## Status
 
 The partitions' layouts on their derived outlines were built from commit
-ca557a5 and signed off there (runs/partition_outline.rst); commit 2225944
-changed only the placed floorplan check, and their stages' inputs were
-matched to it. The top's fourth pass was built from commit 3ef6cfc on the
-partitions' previous views (second pass, 105.408 and 90.288 um wide) and
-signed off at commit 333fec2, its figures recorded at commit eaeed7d
-(runs/fourth_pass_top.rst); it has not yet been built on the new outlines. Each figure names its run in the table.
-Every level is routed to a GDS with its hand-off views, and every level has
-had a full `signoff` run. The lane and the combine read **SIGNOFF PASS**.
-The top reads SIGNOFF FAIL on crossings (the functional mode's false path
-on the scan inputs), levels (the partitions' reports predate the top's reset
-change) and record (its new figures, now recorded), and its other misses,
-routing, DRC, LVS, slack, electrical, clocks and IR drop, are in
-signoff/pending with their figures, so the top stands OPEN. Its route is not
-finished (1,853 router markers).
+ca557a5 (runs/partition_outline.rst) and signed off again at commit
+b333921, since the top's RTL changed; a clean checkout rebuilt them with
+the same figures (runs/fifth_pass_top.rst). The top's fifth pass was built
+from synthesis at commit b333921 on those partitions' views, its final
+stage run again at commit 693e661, and signed off there
+(runs/fifth_pass_top.rst). Each figure names its run in the table. Every
+level is routed to a GDS with its hand-off views, and every level has had a
+full `signoff` run. The lane and the combine read **SIGNOFF PASS**. The
+top's misses, routing, DRC, LVS, slack, electrical, clocks and IR drop, are
+in signoff/pending with their figures, so the top stands OPEN. Its route is
+not finished (2,548 router markers).
 
 The table gives the requirements' targets against what has been measured.
 Timing is at SS (0.63 V, 100 C) for setup and at SS, TT and FF for hold,
@@ -36,26 +33,26 @@ propagated clocks and extracted parasitics, from the `signoff` runs.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 0.9375 ns | lane +25.6 ps, combine +12.6 ps (derived outlines); top -148.7 ps on 12 endpoints inside the multicast 2 port's outstanding count | `signoff run`, both modes |
-| Hold at SS, TT and FF | met | lane +4.5 ps, combine +4.4 ps; top -10.3 ps at FF on 13 endpoints (functional), -51.3 ps at SS on 2 scan inputs (shift) | `signoff run` |
-| Port-register skew | 5% of the period (46.9 ps) | lane 22.9 ps, combine 13.1 ps; top 67.6 ps at SS (9 of 1,556), 55.3 at TT, 48.1 at FF (1 each) | `signoff run`, clocks |
-| Clock insertion and skew | plan: under 350 ps, port registers within 30 ps | 456.8 to 568.8 ps across all 24,968 registers at SS (mean 516.5 ps); top's port registers within -37.8 ps (SS) and +27.8 ps (FF) | `make clock-tree` (flat) |
-| Clock slew at TT | 60 ps | top 63.7 ps on 37 of 4,322 pins | `signoff run`, clocks |
+| Core clock, setup at SS | 0.9375 ns | lane +25.6 ps, combine +12.6 ps (derived outlines); top -80.0 ps on 9 endpoints at the register behind `mcast1_credit` | `signoff run`, both modes |
+| Hold at SS, TT and FF | met | lane +4.5 ps, combine +4.4 ps; top -2.8 ps at FF on 3 endpoints (both modes) | `signoff run` |
+| Port-register skew | 5% of the period (46.9 ps) | lane 22.9 ps, combine 13.1 ps; top 51.1 ps at SS (128 of 1,556), within the limit at TT and FF | `signoff run`, clocks |
+| Clock insertion and skew | plan: under 350 ps, port registers within 30 ps | 406.7 to 510.6 ps across all 25,096 registers at SS (mean 461.3 ps); top's port registers within -35.7 ps (SS) and +29.7 ps (FF) | `make clock-tree` (flat) |
+| Clock slew at TT | 60 ps | top 69.5 ps on 31 of 4,450 pins | `signoff run`, clocks |
 | Throughput | 1.0 pair per cycle | 1.0000 | bench run `workload` |
 | Credit return | at most 6 cycles from the read | 1 cycle by design; 7 cycles from flit on the pins to its credit | spec 9.4, bench run `smallest` |
 | Coverage | 90% of lines and branches | 100% (545 of 545 lines, 249 of 249 branches) | `signoff --only coverage`, in CI |
-| Stream and multicast paths | 375 ps budget, plan under 250 ps | placed: stream in 129.7 ps, credit 173.8 ps, multicast out 174.6 to 175.1 ps, multicast credit 118.7 ps; routed: stream in 343.9 ps (behind hold buffers), credit 206.8 ps, multicast out 220.0 to 266.2 ps, multicast credit 237.7 ps | `make report-are_top`, placed and `REPORT_STAGE=final PARASITICS=spef` |
+| Stream and multicast paths | 375 ps budget, plan under 250 ps | placed: stream in 130.7 ps, credit 174.3 ps, multicast out 174.7 to 175.5 ps, multicast credit 292.3 ps; routed: stream in 437.0 ps (behind hold chains), credit 244.5 ps, multicast out 211.9 to 280.2 ps, multicast credit 520.4 ps | `make report-are_top`, placed and `REPORT_STAGE=final PARASITICS=spef` |
 | ECO paths (R1) | about 350 ps | mcast0 369.7 ps, mcast1 358.4 ps out; credits 326.6 and 256.2 ps (global route, estimates) | runs/eco_trial.rst |
-| SLVT share | at most 35% | lane 19.9%, combine 13.7% (derived outlines); top 4.3%; 15.4% overall on the fourth pass's layouts | `make slvt-share` |
-| Utilization | lane 52%, combine 54% | lane 51.90%, combine 53.90% on the derived outlines (108.000 and 91.584 um wide) | `checks/utilization.tcl`, runs/partition_outline.rst |
+| SLVT share | at most 35% | lane 19.9%, combine 13.7%, top 6.8%, 16.8% overall | `make slvt-share` |
+| Utilization | lane 52%, combine 54% | lane 51.90%, combine 53.90% on the derived outlines (108.000 and 91.584 um wide) | `make utilization`, runs/partition_outline.rst |
 | Plain channels | at most 12 um | 2.16 um between partitions, 10.24 um east reserve | `make utilization` |
-| Static IR drop | 3% per rail; partition 1.0%, top 2.0% | own check, SRAMs at 3 mW, on the layouts of the fourth pass: lane 0.82%, combine 0.22%, top 1.651% (VDD) and 1.667% (VSS); `signoff`, SRAMs at 8.87 mW: lane 0.50% and combine 0.50% (derived outlines), top 3.85% and 3.88% | `make ir-drop`, `signoff run` |
-| Power at SS | | lane 40.6 mW, combine 24.3 mW, whole engine 194.1 mW (sign-off's SRAM power) | `signoff run`, bench workload on the final netlist |
-| DRC, LVS, routing | clean | lane and combine pass; top 1,853 router markers, 297 DRC markers on 112 of 560 windows, 214 shorts in LVS | `signoff run` |
+| Static IR drop | 3% per rail; partition 1.0%, top 2.0% | own check, SRAMs at 3 mW: lane 0.422% (VDD) and 0.371% (VSS), combine 0.352% and 0.403%, top 1.683% and 1.667%; `signoff`, SRAMs at 8.87 mW: lane 0.50% and combine 0.50%, top 4.13% and 3.74% | `make ir-drop`, `signoff run` |
+| Power at SS | | lane 40.6 mW, combine 24.3 mW, whole engine 194.2 mW (sign-off's SRAM power) | `signoff run`, bench workload on the final netlist |
+| DRC, LVS, routing | clean | lane and combine pass; top 2,548 router markers, 626 DRC markers on 114 of 570 windows, 175 shorts in LVS | `signoff run` |
 | Routing layers | partitions to M5, top to M7 | partitions M2 to M5, top M2 to M7 | `signoff run`, routing |
-| Size | lane 21,000, combine 18,000, top 13,000 | 23,004 and 19,880 placed cells on the derived outlines; top 26,107 (with the ECO's 7,937 cells, 6,700 of them hold buffers) | final layouts |
-| Outline | strip of about 6:1 | 551.664 x 97.2 um (5.68:1) as the fourth pass was built; 563.328 x 97.2 um (5.80:1) on the derived outlines (placed) | spec 7.1 and 7.2 |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, combine PASS; top FAIL (crossings, levels, record) and OPEN (routing, DRC, LVS, slack, electrical, clocks and IR drop, all listed) | `signoff run`, signoff/pending |
+| Size | lane 21,000, combine 18,000, top 13,000 | 23,004 and 19,880 placed cells on the derived outlines; top 22,507 (with the ECO's 4,201 cells, 2,918 of them hold buffers) | final layouts |
+| Outline | strip of about 6:1 | 563.328 x 97.2 um (5.80:1) | spec 7.1 and 7.2 |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, combine PASS; top OPEN (routing, DRC, LVS, slack, electrical, clocks and IR drop, all listed) | `signoff run`, signoff/pending |
 
 ## What is closed and what is open
 
@@ -68,55 +65,56 @@ global and detailed route, final database, GDS and hand-off views (LEF,
 Liberty per corner, netlist, SPEF, SDC) at every level, with a timing ECO
 stage on the top's routed database (flow/eco.tcl). The lane and the
 combine are signed off on outlines derived from their final cell area,
-with their chains ordered by clock leaf, and meet their utilization
-targets. The core reset reaches its loads through 26 distribution copies,
-which cleared the third pass's 44 reset paths. The top's tree is balanced
-again on the global route's parasitics, which took its port registers from
-469 over the skew limit to 9, and the ECO sizes hold on the routed
-extraction, which took the hold misses at FF from 716 to 13. On the final
-netlists the scan flush passes through all 24 chains, the four-state reset
-simulation sees no unknown output, and the project's own IR-drop check
-passes at every level with each SRAM at 3 mW.
+with their chains ordered by clock leaf, meet their utilization targets,
+and rebuild from a clean checkout with the same figures. The top now stands
+on those outlines. Its multicast ports decide to send against a local copy
+of their limit and are read through registered copies of their count and
+tag, which cleared the fourth pass's setup miss inside the multicast 2 port
+(-148.7 ps). Its hold chains use HB3xp67 delay cells (2,918 cells in place
+of 6,700), and hold misses only 3 endpoints by 2.8 ps at FF. The scan
+inputs are listed as a static crossing, and the crossings check passes. On
+the final netlists the scan flush passes through all 24 chains, the
+four-state reset simulation sees no unknown output, and the project's own
+IR-drop check passes at every level with each SRAM at 3 mW.
 
 Open:
 
-- The top's route is not clean: 1,853 router markers, 297 DRC markers and
-  214 LVS shorts (619, 125 and 79 on the third pass). The ECO added 7,937
-  cells, 6,700 of them hold buffers on the stream inputs, and its global
-  route overflowed 1,881 times, around the combine's north-west corner and
-  the stream inputs' chains in both channels. HB3xp67 hold buffers need
-  3,065 cells in place of 6,700 (trial, not routed). The RTL change that
-  the congestion also calls for is not made: the four multicast FIFOs store
-  the same flits, so moving them into the combine, or one store for each
-  channel's pair of ports, takes most of those cells out of the channels.
-- Setup misses by 148.7 ps on 12 paths inside the multicast 2 port: its
-  outstanding count, read by the register block in the west region, stands
-  apart, and the ECO's repair on placement estimates did not see the miss.
-  A register copy of the count for reads would keep the count local.
-- The stream input registers need about 50 ps of data delay at SS for hold,
-  because their inputs have no minimum delay outside and the tree's 5% OCV
-  on about 520 ps of insertion exceeds their lead. The next pass's tree
-  (24 ps a delay buffer, legalized rounds, a 40 ps lead) took the insertion
-  on the global route from 524 to 480 ps and these misses from 1,021 to 916
-  (trial).
-- The top's port registers reach 67.6 ps from the mean at SS (9 of 1,556),
-  behind leaves that the tree stage split and the balance on the global
-  route then skipped; the next pass keeps them as leaves. Clock slew at TT
-  reaches 63.7 ps on 37 pins against 60 ps, and 48 pins exceed the 0.32 ns
-  data slew at SS.
-- The functional mode's false path on the scan inputs made the crossings
-  check count 20 unlisted crossings and hid two scan inputs' hold from the
-  ECO; the constraint is now for setup only, which keeps their hold check,
-  and takes effect when the top is built again.
-- The sign-off's IR check reads 3.85% and 3.88% against the top's 2.0%
+- The top's route is not clean: 2,548 router markers after the ECO's
+  seven iterations, 626 DRC markers on 114 of 570 windows, and 175 LVS
+  shorts (1,853, 297 and 214 on
+  the fourth pass, whose ECO routed eleven iterations). The ECO's global
+  route still overflows 1,784 times, around the combine's north-west corner
+  and the lanes' north edge, where the multicast buses and FIFOs and the
+  stream inputs' hold chains crowd the channels. The RTL change that the
+  congestion calls for is not made: the four multicast FIFOs store the same
+  flits, so moving them into the combine, or one store for each channel's
+  pair of ports, takes most of their 1,700 registers out of the channels.
+- Setup misses by 80.0 ps on 9 endpoints at the register behind
+  `mcast1_credit`: its synchronous reset puts an AND ahead of it, which the
+  placer stood away from both the pin and the register (520.4 ps from the
+  pin). The reset is not needed there, since a credit at a count of 0 is
+  ignored, and dropping it is for the next synthesis.
+- The stream input registers lead the tree's target by 40 ps for their hold
+  and arrive up to 51.1 ps ahead of the mean at SS, over the 46.9 ps port
+  skew limit on 128 of 1,556 port registers. Clock slew at TT reaches
+  69.5 ps on 31 pins against 60 ps, at the multicast FIFOs' entries, and
+  51 pins exceed the 0.32 ns data slew at SS, among them the scan enables
+  of those FIFOs' clock gates.
+- The sign-off's IR check reads 4.13% and 3.74% against the top's 2.0%
   share, because the locked limits add 3 mW to each SRAM model's own
   5.87 mW where the requirements fix 3 mW a SRAM; this limit misstates the
   requirement and is listed in signoff/pending. The own check passes.
+- The flat clock tree reads 406.7 to 510.6 ps of insertion at SS against
+  the plan's 350 ps.
 - The placed floorplan check now holds a partition between its final
   target and 5 points under it, since the tree and its hold repair add about
   3.5 points after placement.
-- `make signoff` has not been run from a clean checkout, which rebuilds
-  every level first.
+- `make signoff` has not been run from a clean checkout in one command;
+  the partitions were rebuilt from a clean checkout, and the top from
+  synthesis in the working build.
+- The partitions that the top stands on were built before their tree
+  script took the SRAMs in the order of their names, so the next `make`
+  builds them again from their tree stage.
 - The ECO revision (`are_top_eco`) is not started; the trial misses the
   moved output paths by 19.7 and 8.4 ps.
 - Three mutants survive that no port of `are_top` can show: a flushed sum
