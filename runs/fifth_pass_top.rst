@@ -163,7 +163,8 @@ store for each pair of ports, is the change that the next pass needs.
 The full run read SIGNOFF FAIL on crossings and levels only because their
 rows in signoff/pending had nothing left to fail, and on record before this
 pass's figures were recorded; those rows are removed and the figures are in
-runs/signoff.csv. It stands OPEN on routing, DRC, LVS, slack, electrical,
+runs/signoff.csv, and a run of crossings, levels and record with the checks
+that give the figures then passes all three. It stands OPEN on routing, DRC, LVS, slack, electrical,
 clocks and IR drop, each listed with its figure. The IR check counts each
 SRAM at 8.87 mW where the requirements fix 3 mW (4.13% and 3.74%); the
 project's own check, with 3 mW a SRAM, reads 1.683% and 1.667% of the

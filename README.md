@@ -22,9 +22,13 @@ stage run again at commit 693e661, and signed off there
 (runs/fifth_pass_top.rst). Each figure names its run in the table. Every
 level is routed to a GDS with its hand-off views, and every level has had a
 full `signoff` run. The lane and the combine read **SIGNOFF PASS**. The
-top's misses, routing, DRC, LVS, slack, electrical, clocks and IR drop, are
-in signoff/pending with their figures, so the top stands OPEN. Its route is
-not finished (2,548 router markers).
+top's full run read SIGNOFF FAIL on crossings and levels, whose rows in
+signoff/pending had nothing left to fail, and on record before this pass's
+figures were recorded; with those rows removed and the figures in
+runs/signoff.csv, a run of those three checks and the checks that give the
+figures passes them. The top's other misses, routing, DRC, LVS, slack,
+electrical, clocks and IR drop, are in signoff/pending with their figures,
+so the top stands OPEN. Its route is not finished (2,548 router markers).
 
 The table gives the requirements' targets against what has been measured.
 Timing is at SS (0.63 V, 100 C) for setup and at SS, TT and FF for hold,
