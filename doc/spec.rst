@@ -672,7 +672,7 @@ into the seven roots of the tree and the trunk. Every leaf buffer and clock
 gate that drives registers is a leaf. A leaf more than 8 ps ahead of the
 90th percentile of all leaves takes whole delay buffers (BUFx2) at its
 clock input, in rounds that read the arrivals again, and the stream input
-registers stop 20 ps short of it. A trunk of repeaters (BUFx16f every 60 um
+registers stop 40 ps short of it, for their hold against the mean. A trunk of repeaters (BUFx16f every 60 um
 along the south channel, ending in a BUFx12f tap) runs from the clock pin to
 each partition's clock pin. Its wires are planned at double width and
 spacing, but the top's route takes them on default rules, because under
