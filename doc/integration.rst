@@ -62,9 +62,10 @@ reaches every M7 strap of its rail beneath it, and feeds each of those
 straps at the bump's height (signoff/are_top.power.toml, six straps a bump).
 The die's upper metal must give each bump that reach. The 3% static drop is
 shared as 1.0% inside a partition and 2.0% in the top, with 3 mW for each
-SRAM. The top's M6 and M7 straps do not reach the 2.0% even so (the README
-gives the figure), so the die's bump plan and the engine's grid must be
-settled together.
+SRAM, and with that load the top's grid stays within its share (the README
+gives the figures). The drop depends on the bumps' reach as much as on the
+grid, so the die's bump plan and the engine's grid must be settled
+together.
 
 5. Pin Plan
 ===========
@@ -99,3 +100,16 @@ a tile's link register may launch and capture at that mean arrival with no
 hold margin of its own. The register port has 2.25 ns of the 5 ns
 ``reg_clk`` period outside in each direction. ``core_rst_n`` and
 ``reg_rst_n`` are asynchronous.
+
+7. Scan
+=======
+
+The engine has 24 scan chains, all shifted on the rising clock edge while
+``scan_en`` is 1. Chain 0 is on ``reg_clk``, chains 1 to 3 are the top's
+own on ``core_clk``, chains 4 to 19 pass through the lanes (four each, in
+the order ``u_lane0`` to ``u_lane3``) and chains 20 to 23 through the
+combine. The scan flip-flop has only an inverted output, so a chain either
+keeps or inverts the data that it shifts. The scan check (``make
+scan-sim``) prints each chain's length and whether it inverts, for the
+layout at hand. Every ``scan_out`` reads 0 while ``scan_en`` is 0, so the
+outputs are quiet in the functional mode.
