@@ -86,12 +86,17 @@ module are_mcast_port (
   assign credit_taken = credit_in & (outstanding != 8'd0);
   assign send         = (fill != 3'd0) & (outstanding < limit_copy);
 
+  // The credit register has no reset, so that it stands beside its pin
+  // without a gate. The count is 0 through a reset and until the first flit
+  // is sent, and a credit at a count of 0 is ignored.
+  always_ff @(posedge core_clk) begin
+    credit_in <= mcast_credit;
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      credit_in   <= 1'b0;
       outstanding <= 8'd0;
     end else begin
-      credit_in   <= mcast_credit;
       outstanding <= outstanding + {7'd0, send} - {7'd0, credit_taken};
     end
   end
