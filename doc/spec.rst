@@ -353,8 +353,8 @@ it leaves on ``streamNN_credit``. A reorder-buffer read therefore returns its
 credit one cycle after the SRAM read edge, within the bound of 6 cycles that
 the tiles' credit pools assume.
 
-Each multicast port has a FIFO of 4 flits in the top, placed beside the
-combine, and an output register. The FIFO returns one ``flit_credit`` to the
+Each multicast port has a FIFO of 4 flits in the top, placed in the gap
+beside the combine, and an output register. The FIFO returns one ``flit_credit`` to the
 combine per pop. The port's tag counter gives each flit its tag as it leaves.
 
 5.2 Multicast flow control
@@ -370,7 +370,10 @@ it, so a written limit takes effect one core cycle after the register block
 holds it. The register block reads a copy of the count and of the next tag,
 registered in the port one core cycle after the counters. Both copies keep
 the send decision and the counters beside the port, away from the register
-block in the west region.
+block in the west region. The credit input register has no reset, so that it
+stands beside its pin with no gate ahead of it. The count is zero through a
+core reset and until the first flit leaves, so a credit that this register
+holds from before the reset ends is ignored.
 
 5.3 Stream table and rounds
 ---------------------------
@@ -514,32 +517,39 @@ targets (lane 52%, combine 54%), and their common height is chosen so that the
 strip comes out near 6:1. Widths and places are multiples of 0.432 um. A
 partition's pins lie on its own M5 tracks, 12 nm in from its edge, so a
 mirrored lane is shifted 24 nm east to bring its pins onto the top's tracks.
-The partitions stand in one row at mid-height, 2.16 um apart, from west to east
-``u_lane0``, ``u_lane1``, ``u_combine``, ``u_lane2``, ``u_lane3``. The table
-gives the regions, as placed in the run ``outline_top_place`` (run record
-*Partition Outline*, section 4).
+The partitions stand in one row at mid-height, from west to east
+``u_lane0``, ``u_lane1``, ``u_combine``, ``u_lane2``, ``u_lane3``. The lanes
+stand 2.16 um apart, and the combine has a 12.96 um gap on each side for the
+multicast ports. The table gives the regions, as placed on the sixth pass of
+the top (run record *Sixth Pass of the Top*).
 
 ==========================  =================  ==============================
 Region                      Size (um)          Contents
 ==========================  =================  ==============================
-Die                         563.328 x 97.200   5.80:1
+Die                         584.928 x 97.200   6.02:1
 West region                 20.304 wide        Register port, reset
                                                synchronizers, stream table
 Lane (each of four)         108.000 x 77.760   Partition
 Combine                     91.584 x 77.760    Partition
 North and south channels    9.720 high         Top's stream and multicast
                                                port registers
+Combine side gaps           12.960 wide        Multicast FIFOs and output
+                                               registers
 East reserve                10.800 wide        Kept free for the ECO
 ==========================  =================  ==============================
 
-The widths add up to 20.304 + 4 x 108.0 + 91.584 + 4 x 2.16 + 10.8 =
-563.328 um, and the height to 77.76 + 2 x 9.72 = 97.2 um. The plan's
+The widths add up to 20.304 + 4 x 108.0 + 91.584 + 2 x 2.16 + 2 x 12.96 +
+10.8 = 584.928 um, and the height to 77.76 + 2 x 9.72 = 97.2 um. The plan's
 530 x 88 um assumed lanes of 100 x 75 um. The final lanes need about 12%
 more area, which the taller row and the longer strip absorb. The channels
 were first 6.48 um high, and the top's global route then overflowed in
 them, where the multicast FIFOs, the stream and multicast port registers and
 the lane outputs bound for the combine share the width (runs/top_ports.rst).
-At 9.72 um the strip is 5.80:1. The outline is fixed at RTL freeze.
+At 9.72 um the strip was 5.80:1 with all partitions 2.16 um apart, and
+the multicast ports stood in the channels over the combine at up to 75%
+cell density, beside the lane inputs and the flit bus, where the fifth
+pass's route failed. The side gaps take them out of the channels and bring
+the strip to 6.02:1. The outline is fixed at RTL freeze.
 
 The west region holds the register port, the register block with the stream
 table, and the reset synchronizers. The floorplan gathers their registers
@@ -557,10 +567,14 @@ final layout. A channel without cells is at most 12 um wide at every level.
 
 Lane *k* takes the streams of tiles 2\ *k* and 2\ *k*\ +1 on both edges, so
 no stream runs more than about one lane width lengthwise. The top's stream
-input registers sit within about 40 um of the lane pins they feed. Its
-multicast FIFOs and output registers sit beside the combine, so that a
-multicast pin can move anywhere within about 400 um of them without moving a
-register.
+input registers sit within about 40 um of the lane pins they feed. Each
+multicast port stands in the half of a side gap that faces its pins, west
+of the combine for ports 0 and 2 and east of it for 1 and 3, so that a
+multicast pin can move anywhere within about 400 um of its registers without
+moving one. The floorplan sets each port as a datapath of one row per
+output register, with the four FIFO entries that feed it through the read
+multiplexer, from the strip's middle towards the pins' edge in pin order.
+Placement builds the multiplexers and counters around these registers.
 
 7.2 Outline from the final cell area
 ------------------------------------
@@ -591,9 +605,10 @@ are_lane       Second      3,318.6         52%     7,751.3       105.546     108
 are_combine    First       3,160.9         54%     6,538.2       89.028      91.584 x 77.760   53.90%
 =============  ==========  ==============  ======  ============  ==========  ================  ============
 
-The top then measures 20.304 + 4 x 108.000 + 91.584 + 4 x 2.16 + 10.8 =
+The top then measured 20.304 + 4 x 108.000 + 91.584 + 4 x 2.16 + 10.8 =
 563.328 um by 97.2 um (5.80:1, 54,755 um2), against 551.664 x 97.2 um
-(5.68:1) before. The second pass's layouts, whose chains were stitched by
+(5.68:1) before, and the side gaps of section 7.1 bring it to 584.928 um
+(6.02:1, 56,855 um2). The second pass's layouts, whose chains were stitched by
 place alone, held 2,268 (lane) and 2,295 (combine) hold buffers and would
 have needed 110.160 and 94.608 um. With the chains ordered by leaf the
 final layouts hold 1,221 and 742.
@@ -672,7 +687,9 @@ into the seven roots of the tree and the trunk. Every leaf buffer and clock
 gate that drives registers is a leaf. A leaf more than 8 ps ahead of the
 90th percentile of all leaves takes whole delay buffers (BUFx2) at its
 clock input, in rounds that read the arrivals again, and the stream input
-registers stop 40 ps short of it, for their hold against the mean. A trunk of repeaters (BUFx16f every 60 um
+registers stop 30 ps short of it, for their hold against the mean. A 40 ps
+lead put 128 of them 51.1 ps ahead of the mean once routed, over the port
+skew limit. A trunk of repeaters (BUFx16f every 60 um
 along the south channel, ending in a BUFx12f tap) runs from the clock pin to
 each partition's clock pin. Its wires are planned at double width and
 spacing, but the top's route takes them on default rules, because under

@@ -196,8 +196,12 @@ set_wire_rc -clock -resistance $top_clock_wire_rc(resistance) -capacitance $top_
 estimate_parasitics -placement
 # Long top nets get repeaters first: the scan inputs cross up to 500 um of
 # the strip to the far lane, and the repair after the tree left one buffer
-# driving 250 um of them.
+# driving 250 um of them. The scan enable's case analysis is lifted for it,
+# since the repair skips a constant net, and the fifth pass left the scan
+# enables of the multicast FIFOs' clock gates at up to 0.539 ns of slew.
+unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length $eco_max_wire_um -max_utilization [expr {$max_utilization($level) * 100}]
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin_ps -max_buffer_percent $eco_buffer_percent -skip_buffer_removal \
   -max_utilization [expr {$max_utilization($level) * 100}]
 

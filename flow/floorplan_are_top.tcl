@@ -32,6 +32,7 @@ proc track_offset {inst origin step} {
 }
 
 set x $west_region_width
+set gaps [concat $partition_gaps 0.0]
 foreach entry $partition_row {
   lassign $entry name master orientation
   set inst [$block findInst $name]
@@ -52,10 +53,16 @@ foreach entry $partition_row {
   if {$pin_offset != 0} { error "$name pins stay $pin_offset off the M5 tracks" }
   puts [format "partition %-10s %-12s %s at %.3f %.3f, shifted %d nm onto the M5 tracks" \
     $name $master $orientation $x $y $offset]
-  set x [expr {$x + $width + $partition_gap}]
+  set x [expr {$x + $width + [lindex $gaps 0]}]
+  set gaps [lrange $gaps 1 end]
   set row_bottom $y
   set row_top [expr {$y + $height}]
 }
+
+# Taps
+# Rows are cut under the partitions before any cell is placed, since a row
+# that holds a placed cell is not cut.
+insert_taps $level
 
 # Stream pins
 # Each stream's valid, flit and credit sit together, centred in its tile slot.
@@ -125,12 +132,55 @@ proc by_pin_position {entries} {
   return $cells
 }
 
-# Multicast registers
-# Each port's output, valid and credit registers, with their clock gates
+# Multicast ports
+# Each port stands in the combine's side gap that faces its pins, in the
+# half of the gap on its pins' edge, as a datapath of one row per output
+# register: the register and the four FIFO entries that feed it through the
+# read multiplexer. Rows run from the strip's middle towards the pins' edge,
+# in the order of the pins. The floorplan holds these registers FIRM, and
+# global placement builds the multiplexers and counters around them.
+proc place_in_rows {name box row_cells outward} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [lmap value $box {expr {round($value * $dbu)}}] left bottom right top
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] >= $bottom && [$row_box yMax] <= $top &&
+        [$row_box xMin] <= $left && [$row_box xMax] >= $right} {
+      lappend rows [list [$row_box yMin] $row]
+    }
+  }
+  set rows [lsort -integer -index 0 [expr {$outward eq "north" ? "-increasing" : "-decreasing"}] $rows]
+  if {[llength $rows] < [llength $row_cells]} { error "$name needs [llength $row_cells] rows, its box has [llength $rows]" }
+  foreach cells $row_cells entry [lrange $rows 0 [expr {[llength $row_cells] - 1}]] {
+    lassign $entry row_y row
+    set site_width [[$row getSite] getWidth]
+    set origin_x [lindex [$row getOrigin] 0]
+    set x [expr {$origin_x + (($left - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+    foreach inst $cells {
+      if {$x + [[$inst getMaster] getWidth] > $right} { error "row of [$inst getName] does not fit the box of $name" }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $row_y
+      $inst setPlacementStatus FIRM
+      set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+  }
+  puts [format "placed %-12s %4d rows of %.3f %.3f %.3f %.3f" $name [llength $row_cells] {*}$box]
+}
+
 set combine_box [[$block findInst u_combine] getBBox]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set combine_left  [expr {[$combine_box xMin] / double($dbu)}]
 set combine_right [expr {[$combine_box xMax] / double($dbu)}]
+set row_middle    [expr {($row_bottom + $row_top) / 2.0}]
+set halo_x        [lindex $macro_halo($level) 0]
+foreach entry $partition_row {
+  set inst [$block findInst [lindex $entry 0]]
+  set box [$inst getBBox]
+  if {[$box xMax] < [$combine_box xMin]} { set gap_left [expr {[$box xMax] / double($dbu) + $halo_x}] }
+  if {[$box xMin] > [$combine_box xMax] && ![info exists gap_right]} { set gap_right [expr {[$box xMin] / double($dbu) - $halo_x}] }
+}
 for {set port 0} {$port < 4} {incr port} {
   lassign $mcast_box($port) edge side
   set entries {}
@@ -140,14 +190,71 @@ for {set port 0} {$port < 4} {incr port} {
     set x [[$bterm getBBox] xMin]
     foreach inst [port_registers [$bterm getNet] $direction] { lappend entries [list $x $inst] }
   }
-  if {$side eq "west"} {
-    set span [list $combine_left [expr {$combine_left + $mcast_box_width}]]
-  } else {
-    set span [list [expr {$combine_right - $mcast_box_width}] $combine_right]
+  set port_cells [by_pin_position $entries]
+
+  # The four FIFO entries behind each output register, through the
+  # multiplexer. The read pointer, which reaches every register, and the
+  # counters are left to placement.
+  set feeds [dict create]
+  set reached [dict create]
+  foreach inst $port_cells {
+    set data [$inst findITerm D]
+    set found {}
+    if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+      foreach flop [registers_before [$data getNet] 3] {
+        if {$flop ne $inst && $flop ni $found} { lappend found $flop }
+      }
+    }
+    dict set feeds $inst $found
+    foreach flop $found { dict incr reached $flop }
   }
-  lassign $span x0 x1
-  lassign $channel($edge) y0 y1
-  place_in_box mcast$port [list $x0 $y0 $x1 $y1] [by_pin_position $entries]
+  set row_cells {}
+  foreach inst $port_cells {
+    set own {}
+    foreach flop [dict get $feeds $inst] {
+      if {[dict get $reached $flop] == 1} { lappend own $flop }
+    }
+    lappend row_cells [concat [list $inst] [expr {[llength $own] == 4 ? $own : {}}]]
+  }
+
+  # The rows in a gap end on the site grid, up to a site inside the halos.
+  set site 0.054
+  if {$side eq "west"} {
+    set span [list [expr {$gap_left + $site}] [expr {$combine_left - $halo_x - $site}]]
+  } else {
+    set span [list [expr {$combine_right + $halo_x + $site}] [expr {$gap_right - $site}]]
+  }
+  set rise [expr {$edge eq "north" ? [list $row_middle [lindex $channel(north) 1]] : [list [lindex $channel(south) 0] $row_middle]}]
+
+  # The port's other registers and clock gates (pointers, counters, tag,
+  # limit and status copies) follow in rows of their own. Left to placement,
+  # the send decision of port 3 stood beside the register block in the west
+  # region, 300 um from its output gates.
+  set placed [dict create]
+  foreach row $row_cells { foreach inst $row { dict set placed $inst 1 } }
+  set pattern [string map [list PORT $port] {mcast\\\[PORT\\\].u_port.*}]
+  set others {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [is_sequential $inst] && ![dict exists $placed $inst]} {
+      lappend others [list [$inst getName] $inst]
+    }
+  }
+  set width [expr {round(([lindex $span 1] - [lindex $span 0]) * $dbu)}]
+  set row {}
+  set used 0
+  foreach entry [lsort -index 0 $others] {
+    set inst [lindex $entry 1]
+    set cell_width [[$inst getMaster] getWidth]
+    if {$used + $cell_width > $width - 2 * round($site * $dbu)} {
+      lappend row_cells $row
+      set row {}
+      set used 0
+    }
+    lappend row $inst
+    incr used $cell_width
+  }
+  if {[llength $row]} { lappend row_cells $row }
+  place_in_rows mcast$port [list [lindex $span 0] [lindex $rise 0] [lindex $span 1] [lindex $rise 1]] $row_cells $edge
 }
 
 # Stream registers
@@ -177,6 +284,58 @@ foreach entry $partition_row {
     lassign $channel($edge) y0 y1
     place_in_box ${name}_in$input [list [expr {$x0 - $stream_box_margin}] $y0 \
       [expr {$x1 + $stream_box_margin}] $y1] [by_pin_position $entries]
+  }
+}
+
+# Constant outputs
+# Synthesis leaves one tie cell of each kind for the whole top, and the
+# reserved flit bits of all four multicast ports hang on it, so their wires
+# crossed the strip from wherever it was placed, each behind a buffer of its
+# own. Each such port gets a tie cell of its own beside its pin in place of
+# the buffer. The scan outputs' ties go at stitching.
+set tie_masters [list [lindex $tie_low 0] [lindex $tie_high 0]]
+set shared_ties {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [string match scan_* [$bterm getName]]} continue
+  set tie [net_driver [$bterm getNet]]
+  set buffer ""
+  if {$tie ne "" && [string match BUF* [[$tie getMaster] getName]]} {
+    set buffer $tie
+    set tie [net_driver [[$buffer findITerm A] getNet]]
+  }
+  if {$tie eq "" || [[$tie getMaster] getName] ni $tie_masters} continue
+  lappend shared_ties $tie
+  set name [string map {[ _ ] {}} [$bterm getName]]_tie
+  set own [odb::dbInst_create $block [$tie getMaster] $name]
+  if {$buffer ne ""} {
+    odb::dbInst_destroy $buffer
+    set own_net [$bterm getNet]
+  } else {
+    set own_net [odb::dbNet_create $block ${name}_net]
+    $bterm disconnect
+    $bterm connect $own_net
+  }
+  foreach iterm [$own getITerms] {
+    if {[$iterm isOutputSignal]} { $iterm connect $own_net }
+  }
+  set pin_x [expr {[[$bterm getBBox] xMin] / double($dbu)}]
+  set edge  [expr {[[$bterm getBBox] yMin] / double($dbu) > $die_top / 2.0 ? "north" : "south"}]
+  lassign $channel($edge) y0 y1
+  set box [expr {$edge eq "north" ? [list [expr {$pin_x - 0.5}] [expr {$y1 - 1.0}] [expr {$pin_x + 0.5}] $y1] \
+                                  : [list [expr {$pin_x - 0.5}] $y0 [expr {$pin_x + 0.5}] [expr {$y0 + 1.0}]]}]
+  place_in_box $name $box [list $own]
+}
+
+# A shared tie left without a load is removed.
+foreach tie [lsort -unique $shared_ties] {
+  foreach iterm [$tie getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+    }
+    break
   }
 }
 
@@ -213,8 +372,5 @@ puts [format "west region: %d instances in %.3f %.3f %.3f %.3f" $west_count {*}$
 # band's own taps and end caps (DPL-0004). Its routing obstructions follow
 # the power grid.
 create_blockage -soft -region [list [expr {$die_right - $eco_band_width}] $die_bottom $die_right $die_top]
-
-# Taps
-insert_taps $level
 
 write_db $out_dir/3_floorplan.odb

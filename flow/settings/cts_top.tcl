@@ -36,7 +36,11 @@ set hold_buffer_percent 60
 # tolerance before the target quantile of all leaves
 set leaf_balance_rounds   6
 set leaf_balance_quantile 0.9
-set leaf_lead_ps        40.0
+
+# The stream input registers lead the target for their hold. A 40 ps lead
+# put 128 of them 51.1 ps ahead of the mean once routed, over the 46.9 ps
+# port skew limit.
+set leaf_lead_ps        30.0
 set leaf_lead_registers {lane_in_flit* stream*.u_port.lane_valid*}
 
 # Clock gates

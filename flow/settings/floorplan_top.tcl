@@ -3,13 +3,17 @@
 # ============================================================================
 
 # Top partitions
-# West to east in one row at mid-height, 2.16 um apart, after a west region
-# for the register port and stream table. The lanes east of the combine are
-# mirrored so that every lane output faces it. The strip is the row's height
+# West to east in one row at mid-height, after a west region for the
+# register port and stream table. The lanes east of the combine are mirrored
+# so that every lane output faces it. The lanes stand 2.16 um apart, and the
+# combine has a 12.96 um gap on each side that holds the multicast ports'
+# FIFOs and output registers. On the fifth pass they stood in the channels
+# over the combine at up to 75% cell density, beside the lane inputs and
+# the flit bus, where the route overflowed. The strip is the row's height
 # plus a 9.72 um channel above and below, 36 rows each.
 set west_region_width 20.304
 set east_region_width 10.800
-set partition_gap     2.160
+set partition_gaps    {2.160 12.960 12.960 2.160}
 set channel_height    9.720
 set partition_row {
   {u_lane0   are_lane    R0}
@@ -18,7 +22,10 @@ set partition_row {
   {u_lane2   are_lane    MY}
   {u_lane3   are_lane    MY}
 }
-set top_width [expr {$west_region_width + $east_region_width + 4 * $partition_gap}]
+set top_width [expr {$west_region_width + $east_region_width}]
+foreach gap $partition_gaps {
+  set top_width [expr {$top_width + $gap}]
+}
 foreach entry $partition_row {
   set top_width [expr {$top_width + [lindex $die_size([lindex $entry 1]) 0]}]
 }
@@ -41,16 +48,17 @@ set pin_layer_top_horizontal M4
 set register_pin_span     {46.0 84.0}
 set scan_pin_span         {4.0 40.0}
 
-# Port register boxes
-# Multicast output and credit registers stand in the channel beside the
-# combine, on the side that faces their pins, so that the ECO can move a pin
-# up to about 400 um without moving a register. Stream registers stand in
-# the channel over the lane pins that they feed.
-set mcast_box_width   20.0
+# Multicast ports
+# Each port stands in the combine's side gap that faces its pins, in the
+# half of the gap on its pins' edge: west for 0 and 2, east for 1 and 3.
+# Its output registers stay there when the ECO moves a pin up to about
+# 400 um.
 set mcast_box(0)      {north west}
 set mcast_box(1)      {north east}
 set mcast_box(2)      {south west}
 set mcast_box(3)      {south east}
+
+# Stream registers stand in the channel over the lane pins that they feed.
 set stream_box_margin 6.0
 
 # West region
