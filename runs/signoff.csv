@@ -8,13 +8,13 @@ are_combine,core_area_um2,6567.3
 are_combine,die_area_um2,7121.57
 are_combine,excepted_endpoints,0
 are_combine,exceptions,2
-are_combine,hold_slack_ns,0.004435
+are_combine,hold_slack_ns,0.004339
 are_combine,period_ns,0.9375
 are_combine,power_mw,24.3335
-are_combine,setup_slack_ns,0.012571
+are_combine,setup_slack_ns,0.01264
 are_combine,synth_cells,17937
 are_combine,timed_endpoints,18430
-are_combine,wire_length_um,126372
+are_combine,wire_length_um,126360
 are_lane,bench_cycles,22936
 are_lane,bench_pairs_per_cycle,1
 are_lane,bench_reg_ack_cycles,6
@@ -24,13 +24,13 @@ are_lane,core_area_um2,7772.89
 are_lane,die_area_um2,8398.08
 are_lane,excepted_endpoints,0
 are_lane,exceptions,2
-are_lane,hold_slack_ns,0.004479
+are_lane,hold_slack_ns,0.00431
 are_lane,period_ns,0.9375
-are_lane,power_mw,40.6067
-are_lane,setup_slack_ns,0.025579
+are_lane,power_mw,40.6071
+are_lane,setup_slack_ns,0.025992
 are_lane,synth_cells,20915
 are_lane,timed_endpoints,17036
-are_lane,wire_length_um,137299
+are_lane,wire_length_um,137291
 are_top,bench_cycles,22936
 are_top,bench_pairs_per_cycle,1
 are_top,bench_reg_ack_cycles,6
@@ -47,4 +47,4 @@ are_top,power_mw,194.15
 are_top,setup_slack_ns,-0.080016
 are_top,synth_cells,14005
 are_top,timed_endpoints,21912
-are_top,wire_length_um,3.5966e+05
+are_top,wire_length_um,359660
