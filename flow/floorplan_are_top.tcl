@@ -233,8 +233,13 @@ for {set port 0} {$port < 4} {incr port} {
   set placed [dict create]
   foreach row $row_cells { foreach inst $row { dict set placed $inst 1 } }
   set pattern [string map [list PORT $port] {mcast\\\[PORT\\\].u_port.*}]
+  # The limit registers belong to the register block in the west region and
+  # take their names from the port's input, so they are left out. Held here
+  # on the sixth pass, their write decode crossed the strip (-173.6 ps).
+  set limits [string map [list PORT $port] {mcast\\\[PORT\\\].u_port.limit\\\[*}]
   set others {}
   foreach inst [$block getInsts] {
+    if {[string match $limits [$inst getName]]} continue
     if {[string match $pattern [$inst getName]] && [is_sequential $inst] && ![dict exists $placed $inst]} {
       lappend others [list [$inst getName] $inst]
     }
