@@ -519,27 +519,27 @@ partition's pins lie on its own M5 tracks, 12 nm in from its edge, so a
 mirrored lane is shifted 24 nm east to bring its pins onto the top's tracks.
 The partitions stand in one row at mid-height, from west to east
 ``u_lane0``, ``u_lane1``, ``u_combine``, ``u_lane2``, ``u_lane3``. The lanes
-stand 2.16 um apart, and the combine has a 12.96 um gap on each side for the
-multicast ports. The table gives the regions, as placed on the sixth pass of
-the top (run record *Sixth Pass of the Top*).
+stand 2.16 um apart, and the combine has an 18.576 um gap on each side for
+the multicast ports. The table gives the regions, as placed on the second
+build of the sixth pass of the top (run record *Sixth Pass of the Top*).
 
 ==========================  =================  ==============================
 Region                      Size (um)          Contents
 ==========================  =================  ==============================
-Die                         584.928 x 97.200   6.02:1
+Die                         596.160 x 97.200   6.13:1
 West region                 20.304 wide        Register port, reset
                                                synchronizers, stream table
 Lane (each of four)         108.000 x 77.760   Partition
 Combine                     91.584 x 77.760    Partition
 North and south channels    9.720 high         Top's stream and multicast
                                                port registers
-Combine side gaps           12.960 wide        Multicast FIFOs and output
+Combine side gaps           18.576 wide        Multicast FIFOs and output
                                                registers
 East reserve                10.800 wide        Kept free for the ECO
 ==========================  =================  ==============================
 
-The widths add up to 20.304 + 4 x 108.0 + 91.584 + 2 x 2.16 + 2 x 12.96 +
-10.8 = 584.928 um, and the height to 77.76 + 2 x 9.72 = 97.2 um. The plan's
+The widths add up to 20.304 + 4 x 108.0 + 91.584 + 2 x 2.16 + 2 x 18.576 +
+10.8 = 596.160 um, and the height to 77.76 + 2 x 9.72 = 97.2 um. The plan's
 530 x 88 um assumed lanes of 100 x 75 um. The final lanes need about 12%
 more area, which the taller row and the longer strip absorb. The channels
 were first 6.48 um high, and the top's global route then overflowed in
@@ -548,8 +548,9 @@ the lane outputs bound for the combine share the width (runs/top_ports.rst).
 At 9.72 um the strip was 5.80:1 with all partitions 2.16 um apart, and
 the multicast ports stood in the channels over the combine at up to 75%
 cell density, beside the lane inputs and the flit bus, where the fifth
-pass's route failed. The side gaps take them out of the channels and bring
-the strip to 6.02:1. The outline is fixed at RTL freeze.
+pass's route failed. The side gaps take them out of the channels. Gaps of
+12.96 um held the ports at up to 88% of their area, where the route failed
+again, and 18.576 um gaps bring the strip to 6.13:1. The outline is fixed at RTL freeze.
 
 The west region holds the register port, the register block with the stream
 table, and the reset synchronizers. The floorplan gathers their registers
@@ -607,8 +608,8 @@ are_combine    First       3,160.9         54%     6,538.2       89.028      91.
 
 The top then measured 20.304 + 4 x 108.000 + 91.584 + 4 x 2.16 + 10.8 =
 563.328 um by 97.2 um (5.80:1, 54,755 um2), against 551.664 x 97.2 um
-(5.68:1) before, and the side gaps of section 7.1 bring it to 584.928 um
-(6.02:1, 56,855 um2). The second pass's layouts, whose chains were stitched by
+(5.68:1) before, and the side gaps of section 7.1 bring it to 596.160 um
+(6.13:1, 57,947 um2). The second pass's layouts, whose chains were stitched by
 place alone, held 2,268 (lane) and 2,295 (combine) hold buffers and would
 have needed 110.160 and 94.608 um. With the chains ordered by leaf the
 final layouts hold 1,221 and 742.

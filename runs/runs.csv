@@ -54,3 +54,13 @@ top_fifth_route,are_top,8_route,,,,1080,16016,,,fifth_pass_top.rst
 top_fifth_eco_final,are_top,final,-80.0,-235.5,-2.8,1784,2548,3443.5,22507,fifth_pass_top.rst
 lane_clean_checkout,are_lane,final,0.0,0.0,0.1,,0,3295.2,23004,fifth_pass_top.rst
 combine_clean_checkout,are_combine,final,0.0,0.0,2.7,,0,3142.6,19880,fifth_pass_top.rst
+top_sixth_trial_gaps_grt,are_top,7_grt,-22.3,-73.5,-108.9,2902,not routed,3110.5,18743,sixth_pass_top.rst
+top_sixth_trial_gaps_route,are_top,8_route,,,,2902,11355,,,sixth_pass_top.rst
+top_sixth_trial_wire200_grt,are_top,7_grt,,,,15135,stopped at global route,,,sixth_pass_top.rst
+top_sixth_place,are_top,5_place,0.0,0.0,1.9,,not routed,3031.0,17732,sixth_pass_top.rst
+top_sixth_grt,are_top,7_grt,-20.5,-30.0,-128.0,2573,not routed,,18843,sixth_pass_top.rst
+top_sixth_route,are_top,8_route,,,,2573,18254,,,sixth_pass_top.rst
+top_sixth_eco_final,are_top,final,-173.6,-963.6,-5.0,2683,3257,3557.2,22201,sixth_pass_top.rst
+top_sixth_wide_place,are_top,5_place,0.0,0.0,1.8,,not routed,3050.0,17806,sixth_pass_top.rst
+top_sixth_wide_route,are_top,8_route,,,,2885,12821,,,sixth_pass_top.rst
+top_sixth_wide_eco_final,are_top,final,-127.8,-1334.6,-5.0,3836,370,3526.5,21642,sixth_pass_top.rst

@@ -6,14 +6,15 @@
 # West to east in one row at mid-height, after a west region for the
 # register port and stream table. The lanes east of the combine are mirrored
 # so that every lane output faces it. The lanes stand 2.16 um apart, and the
-# combine has a 12.96 um gap on each side that holds the multicast ports'
+# combine has an 18.576 um gap on each side that holds the multicast ports'
 # FIFOs and output registers. On the fifth pass they stood in the channels
-# over the combine at up to 75% cell density, beside the lane inputs and
-# the flit bus, where the route overflowed. The strip is the row's height
+# over the combine at up to 75% cell density, where the route failed. Gaps
+# of 12.96 um held them at up to 88% and left 2,261 markers in the gaps
+# after the ECO's route; at 18.576 um the same build left 370 in all. The strip is the row's height
 # plus a 9.72 um channel above and below, 36 rows each.
 set west_region_width 20.304
 set east_region_width 10.800
-set partition_gaps    {2.160 12.960 12.960 2.160}
+set partition_gaps    {2.160 18.576 18.576 2.160}
 set channel_height    9.720
 set partition_row {
   {u_lane0   are_lane    R0}

@@ -13,22 +13,18 @@ hardened levels: `are_lane` (placed four times), `are_combine` and `are_top`.
 
 ## Status
 
-The partitions' layouts on their derived outlines were built from commit
-ca557a5 (runs/partition_outline.rst) and signed off again at commit
-b333921, since the top's RTL changed; a clean checkout rebuilt them with
-the same figures (runs/fifth_pass_top.rst). The top's fifth pass was built
-from synthesis at commit b333921 on those partitions' views, its final
-stage run again at commit 693e661, and signed off there
-(runs/fifth_pass_top.rst). Each figure names its run in the table. Every
-level is routed to a GDS with its hand-off views, and every level has had a
-full `signoff` run. The lane and the combine read **SIGNOFF PASS**. The
-top's full run read SIGNOFF FAIL on crossings and levels, whose rows in
-signoff/pending had nothing left to fail, and on record before this pass's
-figures were recorded; with those rows removed and the figures in
-runs/signoff.csv, a run of those three checks and the checks that give the
-figures passes them. The top's other misses, routing, DRC, LVS, slack,
-electrical, clocks and IR drop, are in signoff/pending with their figures,
-so the top stands OPEN. Its route is not finished (2,548 router markers).
+The partitions were built again from their tree stage and signed off at
+commit 77c0067: the lane and the combine read **SIGNOFF PASS**. The top's
+sixth pass was built from synthesis at commit 77c0067, with the multicast
+ports in 12.96 um gaps beside the combine, and given a full `signoff` run
+there (runs/sixth_pass_top.rst). It stands OPEN on routing, DRC, LVS,
+slack, electrical, clocks and IR drop, each in signoff/pending with its
+figure. A second build from the same commit with 18.576 um gaps left 370
+router markers in place of 3,257 after the ECO's route and was not signed
+off; the floorplan now holds those gaps and leaves the register block's
+limit registers out of the ports' rows, and neither change has been built
+whole. Each figure names its run in the table; top figures are the sixth
+pass's unless marked.
 
 The table gives the requirements' targets against what has been measured.
 Timing is at SS (0.63 V, 100 C) for setup and at SS, TT and FF for hold,
@@ -37,25 +33,25 @@ propagated clocks and extracted parasitics, from the `signoff` runs.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 0.9375 ns | lane +25.6 ps, combine +12.6 ps (derived outlines); top -80.0 ps on 9 endpoints at the register behind `mcast1_credit` | `signoff run`, both modes |
-| Hold at SS, TT and FF | met | lane +4.5 ps, combine +4.4 ps; top -2.8 ps at FF on 3 endpoints (both modes) | `signoff run` |
-| Port-register skew | 5% of the period (46.9 ps) | lane 22.9 ps, combine 13.1 ps; top 51.1 ps at SS (128 of 1,556), within the limit at TT and FF | `signoff run`, clocks |
-| Clock insertion and skew | plan: under 350 ps, port registers within 30 ps | 406.7 to 510.6 ps across all 25,096 registers at SS (mean 461.3 ps); top's port registers within -35.7 ps (SS) and +29.7 ps (FF) | `make clock-tree` (flat) |
-| Clock slew at TT | 60 ps | top 69.5 ps on 31 of 4,450 pins | `signoff run`, clocks |
+| Core clock, setup at SS | 0.9375 ns | lane +26.0 ps, combine +12.6 ps; top -173.6 ps on 16 endpoints, the register block's write of the multicast enables and limits (second build -127.8 ps) | `signoff run`, both modes |
+| Hold at SS, TT and FF | met | lane +4.3 ps, combine +4.3 ps; top -3.8 ps at SS on 1 endpoint and at FF on 23 | `signoff run` |
+| Port-register skew | 5% of the period (46.9 ps) | lane 22.9 ps, combine 13.1 ps; top 67.6 ps at SS (36 of 1,556), 54.9 ps at TT, 48.9 ps at FF, late stream input registers | `signoff run`, clocks |
+| Clock insertion and skew | plan: under 350 ps, port registers within 30 ps | 397.4 to 546.6 ps across all 25,096 registers at SS (mean 454.1 ps); top's port registers within +92.5 ps (SS) and +67.3 ps (FF) | `make clock-tree` (flat) |
+| Clock slew at TT | 60 ps | within the limit at every level | `signoff run`, clocks |
 | Throughput | 1.0 pair per cycle | 1.0000 | bench run `workload` |
 | Credit return | at most 6 cycles from the read | 1 cycle by design; 7 cycles from flit on the pins to its credit | spec 9.4, bench run `smallest` |
 | Coverage | 90% of lines and branches | 100% (545 of 545 lines, 249 of 249 branches) | `signoff --only coverage`, in CI |
-| Stream and multicast paths | 375 ps budget, plan under 250 ps | placed: stream in 130.7 ps, credit 174.3 ps, multicast out 174.7 to 175.5 ps, multicast credit 292.3 ps; routed: stream in 437.0 ps (behind hold chains), credit 244.5 ps, multicast out 211.9 to 280.2 ps, multicast credit 520.4 ps | `make report-are_top`, placed and `REPORT_STAGE=final PARASITICS=spef` |
+| Stream and multicast paths | 375 ps budget, plan under 250 ps | placed: stream in 134.8 ps, credit 170.8 ps, multicast out 169.2 to 173.7 ps, multicast credit 83.0 ps; routed: stream in 435.6 ps (behind hold chains), credit 209.3 ps, multicast out 225.2 to 258.4 ps, multicast credit 235.2 ps | `make report-are_top`, placed and `REPORT_STAGE=final PARASITICS=spef` |
 | ECO paths (R1) | about 350 ps | mcast0 369.7 ps, mcast1 358.4 ps out; credits 326.6 and 256.2 ps (global route, estimates) | runs/eco_trial.rst |
-| SLVT share | at most 35% | lane 19.9%, combine 13.7%, top 6.8%, 16.8% overall | `make slvt-share` |
+| SLVT share | at most 35% | lane 19.9%, combine 13.7%, top 4.4%, 16.4% overall | `make slvt-share` |
 | Utilization | lane 52%, combine 54% | lane 51.90%, combine 53.90% on the derived outlines (108.000 and 91.584 um wide) | `make utilization`, runs/partition_outline.rst |
-| Plain channels | at most 12 um | 2.16 um between partitions, 10.24 um east reserve | `make utilization` |
-| Static IR drop | 3% per rail; partition 1.0%, top 2.0% | own check, SRAMs at 3 mW: lane 0.422% (VDD) and 0.371% (VSS), combine 0.352% and 0.403%, top 1.683% and 1.667%; `signoff`, SRAMs at 8.87 mW: lane 0.50% and combine 0.50%, top 4.13% and 3.74% | `make ir-drop`, `signoff run` |
-| Power at SS | | lane 40.6 mW, combine 24.3 mW, whole engine 194.2 mW (sign-off's SRAM power) | `signoff run`, bench workload on the final netlist |
-| DRC, LVS, routing | clean | lane and combine pass; top 2,548 router markers, 626 DRC markers on 114 of 570 windows, 175 shorts in LVS | `signoff run` |
+| Plain channels | at most 12 um | 2.16 um between lanes, 10.24 um east reserve; the combine's 12.96 um gaps hold cells | `make utilization` |
+| Static IR drop | 3% per rail; partition 1.0%, top 2.0% | own check, SRAMs at 3 mW: lane 0.422% (VDD) and 0.371% (VSS), combine 0.352% and 0.403%, top 1.571% and 1.562%; `signoff`, SRAMs at 8.87 mW: lane 0.50% and combine 0.50%, top 5.20% and 3.99% | `make ir-drop`, `signoff run` |
+| Power at SS | | lane 40.6 mW, combine 24.3 mW, whole engine 194.0 mW (sign-off's SRAM power) | `signoff run`, bench workload on the final netlist |
+| DRC, LVS, routing | clean | lane and combine pass; top 3,257 router markers (second build 370), 513 DRC markers on 118 of 590 windows, 153 shorts in LVS | `signoff run` |
 | Routing layers | partitions to M5, top to M7 | partitions M2 to M5, top M2 to M7 | `signoff run`, routing |
-| Size | lane 21,000, combine 18,000, top 13,000 | 23,004 and 19,880 placed cells on the derived outlines; top 22,507 (with the ECO's 4,201 cells, 2,918 of them hold buffers) | final layouts |
-| Outline | strip of about 6:1 | 563.328 x 97.2 um (5.80:1) | spec 7.1 and 7.2 |
+| Size | lane 21,000, combine 18,000, top 13,000 | 23,004 and 19,880 placed cells on the derived outlines; top 22,201 (with the ECO's cells, 1,943 of them hold buffers) | final layouts |
+| Outline | strip of about 6:1 | 584.928 x 97.2 um (6.02:1) as built; 596.160 x 97.2 um (6.13:1) with the gaps now set | spec 7.1 and 7.2 |
 | Sign-off | SIGNOFF PASS at every level | lane PASS, combine PASS; top OPEN (routing, DRC, LVS, slack, electrical, clocks and IR drop, all listed) | `signoff run`, signoff/pending |
 
 ## What is closed and what is open
@@ -70,55 +66,50 @@ Liberty per corner, netlist, SPEF, SDC) at every level, with a timing ECO
 stage on the top's routed database (flow/eco.tcl). The lane and the
 combine are signed off on outlines derived from their final cell area,
 with their chains ordered by clock leaf, meet their utilization targets,
-and rebuild from a clean checkout with the same figures. The top now stands
-on those outlines. Its multicast ports decide to send against a local copy
-of their limit and are read through registered copies of their count and
-tag, which cleared the fourth pass's setup miss inside the multicast 2 port
-(-148.7 ps). Its hold chains use HB3xp67 delay cells (2,918 cells in place
-of 6,700), and hold misses only 3 endpoints by 2.8 ps at FF. The scan
-inputs are listed as a static crossing, and the crossings check passes. On
-the final netlists the scan flush passes through all 24 chains, the
+and rebuild from a clean checkout with the same figures. At placement every
+level meets setup at SS, and every stream and multicast port path of the
+top is under 250 ps, the multicast credit input now 83.0 ps since its
+register lost the reset gate that stood between it and the pin. The
+multicast ports stand in gaps beside the combine, out of the channels where
+the fifth pass's route failed. Every reserved flit bit has a tie cell beside
+its pin, and the ECO repairs the scan enable's slew, so only 2 pins exceed
+the data slew at SS (51 on the fifth pass), and clock slew is within 60 ps at
+TT. On the final netlists the scan flush passes through all 24 chains, the
 four-state reset simulation sees no unknown output, and the project's own
 IR-drop check passes at every level with each SRAM at 3 mW.
 
 Open:
 
-- The top's route is not clean: 2,548 router markers after the ECO's
-  seven iterations, 626 DRC markers on 114 of 570 windows, and 175 LVS
-  shorts (1,853, 297 and 214 on
-  the fourth pass, whose ECO routed eleven iterations). The ECO's global
-  route still overflows 1,784 times, around the combine's north-west corner
-  and the lanes' north edge, where the multicast buses and FIFOs and the
-  stream inputs' hold chains crowd the channels. The RTL change that the
-  congestion calls for is not made: the four multicast FIFOs store the same
-  flits, so moving them into the combine, or one store for each channel's
-  pair of ports, takes most of their 1,700 registers out of the channels.
-- Setup misses by 80.0 ps on 9 endpoints at the register behind
-  `mcast1_credit`: its synchronous reset puts an AND ahead of it, which the
-  placer stood away from both the pin and the register (520.4 ps from the
-  pin). The reset is not needed there, since a credit at a count of 0 is
-  ignored, and dropping it is for the next synthesis.
-- The stream input registers lead the tree's target by 40 ps for their hold
-  and arrive up to 51.1 ps ahead of the mean at SS, over the 46.9 ps port
-  skew limit on 128 of 1,556 port registers. Clock slew at TT reaches
-  69.5 ps on 31 pins against 60 ps, at the multicast FIFOs' entries, and
-  51 pins exceed the 0.32 ns data slew at SS, among them the scan enables
-  of those FIFOs' clock gates.
-- The sign-off's IR check reads 4.13% and 3.74% against the top's 2.0%
+- The top's route is not clean: 3,257 router markers after the ECO's
+  seven iterations, 513 DRC markers on 118 of the 590 windows that the deck
+  drew, most where the west gap meets the north channel, and 153 LVS shorts. 2,261 of the markers lie
+  in the 12.96 um gaps, which hold the multicast ports at up to 88% of
+  their area. The same commit built with 18.576 um gaps left 370 markers;
+  the floorplan now sets those gaps, and that build was not signed off.
+- Setup misses by 173.6 ps at SS on 16 endpoints: the register block's
+  limit registers take their names from the ports' limit inputs, so the
+  floorplan held them in the gaps, and the write decode of the multicast
+  enables and limits crossed the strip. The floorplan now leaves them out
+  (commit fdb0a12), which no build has yet carried through. Hold misses by
+  3.8 ps at SS on 1 endpoint and at FF on 23.
+- The stream input registers arrive up to 67.6 ps after the mean at SS,
+  over the 46.9 ps port skew limit on 36 of 1,556 port registers: their
+  flit gates are the tree's latest leaves. 67 pins exceed the 0.32 ns data
+  slew at FF (0.342 ns).
+- The sign-off's IR check reads 5.20% and 3.99% against the top's 2.0%
   share, because the locked limits add 3 mW to each SRAM model's own
   5.87 mW where the requirements fix 3 mW a SRAM; this limit misstates the
   requirement and is listed in signoff/pending. The own check passes.
-- The flat clock tree reads 406.7 to 510.6 ps of insertion at SS against
-  the plan's 350 ps.
-- The placed floorplan check now holds a partition between its final
-  target and 5 points under it, since the tree and its hold repair add about
-  3.5 points after placement.
+- Flat timing reads hold -16.1 ps at SS (46 endpoints) and -22.5 ps at FF
+  (186) in the functional mode and -9.3 ps in the shift mode. The flat
+  clock tree reads 397.4 to 546.6 ps of insertion at SS against the plan's
+  350 ps.
+- The placed floorplan check holds a partition between its final target
+  and 5 points under it, since the tree and its hold repair add about 3.5
+  points after placement.
 - `make signoff` has not been run from a clean checkout in one command;
   the partitions were rebuilt from a clean checkout, and the top from
   synthesis in the working build.
-- The partitions that the top stands on were built before their tree
-  script took the SRAMs in the order of their names, so the next `make`
-  builds them again from their tree stage.
 - The ECO revision (`are_top_eco`) is not started; the trial misses the
   moved output paths by 19.7 and 8.4 ps.
 - Three mutants survive that no port of `are_top` can show: a flushed sum
