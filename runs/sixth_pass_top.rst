@@ -159,6 +159,10 @@ LVS shorts                     175                         153
 Static drop, VDD / VSS         4.13 / 3.74%                5.20 / 3.99%
 =============================  ==========================  ==========================
 
+The full run read SIGNOFF FAIL on record only because this pass's figures
+were not yet in runs/signoff.csv; with them recorded, a run of crossings,
+levels and record with the checks that give the figures passes all three.
+
 The tie cells beside the pins and the ECO's repair of the scan enable
 removed the slews at SS that the fifth pass listed. The port skew now comes
 from stream input registers that arrive late: their flit gates' leaves were
@@ -178,6 +182,17 @@ FF (186 endpoints) in the functional mode, and hold -7.6 ps at SS and
 -9.3 ps at FF on 2 endpoints in the shift mode. The flat clock tree reads
 397.4 to 546.6 ps of insertion at SS (mean 454.1 ps), with the top's port
 registers up to +92.5 ps from the mean at SS and +67.3 ps at FF.
+
+Placement of the current floorplan
+==================================
+
+Commit 30ccf0a, with the 18.576 um gaps and the limit registers left out of
+the ports' rows, was placed on the same partition views outside make (run
+``top_head_place``). Its worst setup path at placement rises from +24.9 ps
+to +166.4 ps, hold reads +1.9 ps, and every port path stays under 250 ps:
+stream inputs 137.4 ps, stream credits 171.3 ps, multicast outputs 169.2 to
+175.2 ps, the multicast credit input 83.1 ps, and the register port 137.7 ps
+in and 249.4 ps out. It was not taken further.
 
 Next pass
 =========

@@ -17,13 +17,16 @@ The partitions were built again from their tree stage and signed off at
 commit 77c0067: the lane and the combine read **SIGNOFF PASS**. The top's
 sixth pass was built from synthesis at commit 77c0067, with the multicast
 ports in 12.96 um gaps beside the combine, and given a full `signoff` run
-there (runs/sixth_pass_top.rst). It stands OPEN on routing, DRC, LVS,
+there (runs/sixth_pass_top.rst). That run read SIGNOFF FAIL on record
+before the pass's figures were recorded, and a run of record with the
+checks that give the figures then passes it. The top stands OPEN on routing, DRC, LVS,
 slack, electrical, clocks and IR drop, each in signoff/pending with its
 figure. A second build from the same commit with 18.576 um gaps left 370
 router markers in place of 3,257 after the ECO's route and was not signed
 off; the floorplan now holds those gaps and leaves the register block's
-limit registers out of the ports' rows, and neither change has been built
-whole. Each figure names its run in the table; top figures are the sixth
+limit registers out of the ports' rows. That floorplan (commit 30ccf0a) was
+placed, with setup +166.4 ps and every stream and multicast port path under
+250 ps, and not routed. Each figure names its run in the table; top figures are the sixth
 pass's unless marked.
 
 The table gives the requirements' targets against what has been measured.
