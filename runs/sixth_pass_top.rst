@@ -192,7 +192,15 @@ the ports' rows, was placed on the same partition views outside make (run
 to +166.4 ps, hold reads +1.9 ps, and every port path stays under 250 ps:
 stream inputs 137.4 ps, stream credits 171.3 ps, multicast outputs 169.2 to
 175.2 ps, the multicast credit input 83.1 ps, and the register port 137.7 ps
-in and 249.4 ps out. It was not taken further.
+in and 249.4 ps out.
+
+The same commit was then built with make in the working build through the
+global route and the route before the ECO (runs ``top_head_grt`` and
+``top_head_route``). On the global route setup reads +14.7 ps at SS, where
+both sixth-pass builds had missed on the limit registers' write, and hold
+-143.0 ps before the ECO. The route's first iteration left 11,561 markers
+(18,254 on the 12.96 um gaps, 12,821 on the second build). The ECO, the
+final stage and the sign-off of this build were not run in this session.
 
 Next pass
 =========
