@@ -26,7 +26,8 @@ router markers in place of 3,257 after the ECO's route and was not signed
 off; the floorplan now holds those gaps and leaves the register block's
 limit registers out of the ports' rows. That floorplan (commit 30ccf0a) was
 placed, with setup +166.4 ps and every stream and multicast port path under
-250 ps, and not routed. Each figure names its run in the table; top figures are the sixth
+250 ps, and taken through the global route (setup +14.7 ps) and the first
+route iteration (11,561 markers); its ECO and sign-off have not been run. Each figure names its run in the table; top figures are the sixth
 pass's unless marked.
 
 The table gives the requirements' targets against what has been measured.
