@@ -3,6 +3,8 @@
 # ============================================================================
 
 THREADS ?= 4
+# Cores for each sign-off run
+SIGNOFF_JOBS ?= 6
 LEVELS  := are_lane are_combine are_top
 export TMPDIR := /tmp
 
@@ -55,11 +57,11 @@ signoff-levels: views-are_top
 	@mkdir -p build/signoff
 	@status=0; pids=""; \
 	for level in are_lane are_combine; do \
-	  signoff run signoff/$$level.toml > build/signoff/$$level.log 2>&1 & \
+	  signoff run -j 3 signoff/$$level.toml > build/signoff/$$level.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	signoff run signoff/are_top.toml > build/signoff/are_top.log 2>&1 || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/are_top.toml > build/signoff/are_top.log 2>&1 || status=1; \
 	for level in $(LEVELS); do tail -n 3 build/signoff/$$level.log; done; \
 	exit $$status
 
