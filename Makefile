@@ -8,7 +8,8 @@ SIGNOFF_JOBS ?= 6
 LEVELS  := are_lane are_combine are_top
 export TMPDIR := /tmp
 
-.PHONY: all ci ci-function ci-early ci-floorplan signoff signoff-levels own-checks model
+.PHONY: all ci ci-function ci-early ci-floorplan signoff signoff-levels own-checks model \
+        signoff-are_lane signoff-are_combine signoff-are_top
 all: ci
 
 include flow/Makefile.flow
@@ -49,24 +50,34 @@ ci: ci-function ci-place ci-early ci-floorplan
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level from a clean checkout to its views, the sign-off of the
-# partitions side by side and then of the top, which reads their verdicts,
-# and the project's own checks. Each check is also seen to fail on its bad
-# input.
-signoff-levels: views-are_top
+# Every level from a clean checkout to its views, the sign-off of each
+# partition as soon as its views stand (beside the top's build), then of
+# the top, which reads their verdicts, and after it the project's own
+# checks, whose static drop reads the sign-off's power. Each check is also
+# seen to fail on its bad input. Every run's exit status is kept, so that
+# one failing level stops none of the others.
+$(foreach p,$(FLOW_PARTITIONS),signoff-$(p)): signoff-%: views-%
 	@mkdir -p build/signoff
-	@status=0; pids=""; \
-	for level in are_lane are_combine; do \
-	  signoff run -j 3 signoff/$$level.toml > build/signoff/$$level.log 2>&1 & \
-	  pids="$$pids $$!"; \
+	@signoff run -j 3 signoff/$*.toml > build/signoff/$*.log 2>&1; echo $$? > build/signoff/$*.status
+
+signoff-are_top: views-are_top $(foreach p,$(FLOW_PARTITIONS),signoff-$(p))
+	@signoff run -j $(SIGNOFF_JOBS) signoff/are_top.toml > build/signoff/are_top.log 2>&1; \
+	  echo $$? > build/signoff/are_top.status
+
+signoff-levels: signoff-are_top
+	@status=0; \
+	for level in $(LEVELS); do \
+	  tail -n 3 build/signoff/$$level.log; \
+	  [ "$$(cat build/signoff/$$level.status)" = 0 ] || status=1; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/are_top.toml > build/signoff/are_top.log 2>&1 || status=1; \
-	for level in $(LEVELS); do tail -n 3 build/signoff/$$level.log; done; \
 	exit $$status
 
 own-checks: views-are_top
 	$(MAKE) --no-print-directory -k reset-sim reset-sim-fails scan-sim scan-sim-fails \
 	  layout-checks layout-checks-fails
 
-signoff: signoff-levels own-checks
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-levels || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
