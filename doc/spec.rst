@@ -668,23 +668,33 @@ clock gate of the top is then split by location into copies (ICGx4), so that
 every copy drives at most 32 registers within 40 um directly and no gate
 needs a tree of its own. Below an unsplit gate, the tree builder's sub-tree
 put the 107 registers of a multicast FIFO entry about 90 ps behind the
-ungated leaves. The tree builder then builds the trees on the two clock
-ports' nets alone, and every clock net longer than 60 um then gets
-repeaters, because the builder's upper nets reached the gates' clusters with
-up to 580 um of wire behind one buffer (224 ps of slew once routed). The
-top's tree is estimated at 29 ohm/um and 0.17 fF/um, the average of the
-third pass's routed clock nets, which ran mostly on M2 to M4. It takes the gates for macros and gives them a tree of
-their own, in clusters of eight, since a gate's clock pin takes 2.1 fF,
-four times a flip-flop's. These clusters ignore their diameter, and one leaf
-buffer drove eight stream gates over 140 um of the south channel, which
-makes those stream registers the latest leaves of the top. Splitting such
-leaf buffers by place, or hanging the gates on the register tree's leaves,
-loaded the levels above and delayed the whole top by 20 to 40 ps, so
-neither is done.
+ungated leaves.
 
-A trunk buffer beside the clock pin drives the trunk chains and a head
-buffer for the top's own tree, because the pin's outside driver took 79 ps
-into the seven roots of the tree and the trunk. Every leaf buffer and clock
+A trunk buffer beside the clock pin drives the partitions' trunk chains and
+the head of the top's spine, because the pin's outside driver took 79 ps
+into the roots of the tree and the trunk. The spine runs west and east from
+the head along the south channel, a BUFx16f every 60 um. At each of its
+nodes a tap buffer (BUFx12f) in the south channel and one in the north
+channel, fed across the partitions on M6 and M7, drive the top's registers
+and clock gates of their 60 um column and of their half of the die. The
+tree builder then builds a tree below each tap and on ``reg_clk`` alone,
+and every clock net longer than 60 um gets repeaters, except the spine's
+and the trunk's own nets, whose steps are their repeaters: the repair at
+the tree stage and the global route put a repeater on each step and
+delayed the far taps by about 20 ps a step. With one tree for all the
+top's registers, as built up to the seventh pass, the builder's gate
+clusters ignored their diameter, one leaf buffer drove eight stream gates
+over 140 um of the south channel behind 110 um of wire repeaters, and the
+leaves spread from 348 to 612 ps on the global route, with the stream
+gates of the south-west corner 93 ps after the mean. With the taps, the
+same placement's leaves lie within 18.5 ps before and 30.7 ps after the
+mean on the global route (run ``taps_grt``). The top's tree is estimated at
+29 ohm/um and 0.17 fF/um, the average of the third pass's routed clock
+nets, which ran mostly on M2 to M4. It takes the gates for macros and gives
+them a tree of their own, in clusters of eight, since a gate's clock pin
+takes 2.1 fF, four times a flip-flop's.
+
+Every leaf buffer and clock
 gate that drives registers is a leaf. A leaf more than 8 ps ahead of the
 90th percentile of all leaves takes whole delay buffers (BUFx2) at its
 clock input, in rounds that read the arrivals again, and the stream input
@@ -696,10 +706,11 @@ each partition's clock pin. Its wires are planned at double width and
 spacing, but the top's route takes them on default rules, because under
 overflow the global router drops the wide rules one net at a time with
 thirty more passes each. A partition's registers then arrive at its pin's
-arrival plus its own insertion, which its SS timing view records. Delay
-buffers at the head of each trunk chain, or ahead of the top's head buffer,
-bring the partitions' registers and the top's to within 8 ps of each other
-at SS, and flat timing across the levels holds the result. Placement
+arrival plus its own insertion, which its SS timing view records, and a
+tap's registers at their mean. Delay buffers at the head of each trunk
+chain, or ahead of each tap, bring the partitions' registers and each tap's
+to within 8 ps of the latest at SS, before and after the leaf balance, and
+flat timing across the levels holds the result. Placement
 estimates read the leaves 43 ps early on average once routed, with a spread
 of 20 ps, and the north channel's 70 ps early, while the global route's
 parasitics read within 7 ps of the routed arrivals (third pass). After the

@@ -181,25 +181,69 @@ proc balance_leaves {rounds estimate} {
   return $leaves
 }
 
-# Partitions against the top
+# Registers behind a tap
+# Every register clock pin that the tap's net reaches through the tree's
+# buffers and the clock gates.
+proc tap_registers {tap} {
+  set pins {}
+  set nets [list [[$tap findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sink [$iterm getInst]
+      set master [$sink getMaster]
+      if {[$master isBlock]} continue
+      if {[string match ICG* [$master getName]]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} { lappend nets [[$sink findITerm GCLK] getNet] }
+      } elseif {[$master isSequential]} {
+        if {[$iterm isClocked]} { lappend pins "[$sink getName]/[[$iterm getMTerm] getName]" }
+      } else {
+        foreach output [$sink getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# The top's sides: each register tap with the registers behind it
+proc tap_sides {} {
+  set sides {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_trunk_tap_* [$inst getName]]} continue
+    set pins [tap_registers $inst]
+    if {[llength $pins]} { lappend sides [list $inst $pins] }
+  }
+  return $sides
+}
+
+# Partitions and taps
 # A partition's registers arrive at its pin's arrival plus its own
-# insertion. The latest of the partitions and the top's registers sets the
-# target. Each side more than the tolerance early takes as many whole delay
-# buffers as its gap holds, at the head of its chain or of the top's tree,
-# so that no side overtakes the latest one and the target stays put.
-proc balance_sides {chains top_head rounds estimate} {
+# insertion, and a tap's at the mean of its registers. The latest side sets
+# the target. Each side more than the tolerance early takes as many whole
+# delay buffers as its gap holds, at the head of its chain or ahead of its
+# tap, so that no side overtakes the latest one and the target stays put.
+proc balance_sides {chains top_sides rounds estimate} {
   for {set round 0} {$round < $rounds} {incr round} {
     {*}$estimate
-    set top_mean [mean_clock_arrival core_clk SS]
+    sta::worst_slack_cmd max
     set arrivals [lmap chain $chains {partition_arrival_ps [lindex $chain 0]}]
-    set target [tcl::mathfunc::max $top_mean {*}$arrivals]
-    puts [format "balance %d: top %.1f ps, partitions %s ps" $round $top_mean \
+    set tap_arrivals [lmap side $top_sides {leaf_arrival_ps [lindex $side 1]}]
+    set target [tcl::mathfunc::max {*}$arrivals {*}[lsearch -all -inline -not $tap_arrivals {}]]
+    puts [format "balance %d: top %.1f ps, taps %s ps, partitions %s ps" $round [mean_clock_arrival core_clk SS] \
+      [join [lmap value $tap_arrivals {expr {$value eq "" ? "-" : [format %.1f $value]}}] " "] \
       [join [lmap value $arrivals {format %.1f $value}] " "]]
     set changed 0
-    set count [delay_count [expr {$target - $top_mean}]]
-    for {set buffer 0} {$buffer < $count} {incr buffer} {
-      set top_head [insert_delay $top_head]
-      set changed 1
+    for {set index 0} {$index < [llength $top_sides]} {incr index} {
+      set arrival [lindex $tap_arrivals $index]
+      if {$arrival eq ""} continue
+      set count [delay_count [expr {$target - $arrival}]]
+      for {set buffer 0} {$buffer < $count} {incr buffer} {
+        lset top_sides $index 0 [insert_delay [lindex $top_sides $index 0]]
+        set changed 1
+      }
     }
     for {set index 0} {$index < [llength $chains]} {incr index} {
       set count [delay_count [expr {$target - [lindex $arrivals $index]}]]
@@ -210,5 +254,5 @@ proc balance_sides {chains top_head rounds estimate} {
     }
     if {!$changed} break
   }
-  return [list $chains $top_head]
+  return [list $chains $top_sides]
 }

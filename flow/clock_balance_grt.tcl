@@ -25,13 +25,13 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $sram_master} continue
   lappend chains [list [$inst findITerm core_clk] [$block findInst clock_trunk_[$inst getName]_0]]
 }
-set top_head [$block findInst clock_trunk_top]
+set top_sides [tap_sides]
 
 foreach side $grt_clock_balance_passes {
   if {$side eq "leaves"} {
     balance_leaves 1 {estimate_parasitics -global_routing}
   } else {
-    lassign [balance_sides $chains $top_head 1 {estimate_parasitics -global_routing}] chains top_head
+    lassign [balance_sides $chains $top_sides 1 {estimate_parasitics -global_routing}] chains top_sides
   }
   detailed_placement
   foreach inst [$block getInsts] {

@@ -95,15 +95,93 @@ foreach gate [$block getInsts] {
 }
 puts "clock gates: $gate_copies copies of $clock_gate_master added"
 
-# Top register trees
-# The tree is built on the two clock ports' nets alone, so that each gate
+# Trunk, spine and register taps
+# The clock pin's driver, a BUFx4 outside, took 79 ps into the roots of the
+# tree and the trunk, so one trunk buffer beside the pin drives them all:
+# the partitions' chains and the head of the top's spine. The spine runs
+# west and east along the south channel at the trunk step. At each of its
+# nodes a tap buffer in the south channel and one in the north channel,
+# fed across the partitions on M6 and M7, drive the top's registers and
+# clock gates of their column and side, and the tree builder builds a tree
+# below each tap. With one tree for all the top's registers, its leaves
+# spread from 257 to 569 ps at the tree stage: the stream input gates at
+# the south-west corner hung on chains of wire repeaters 110 um long behind
+# a leaf buffer, and arrived up to 120 ps after the mean. Each tap is a side
+# of the balance, with its own delay stage.
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0}]
+set core [$block getCoreArea]
+set trunk_y [expr {[$core yMin] + $trunk_offset_um * $dbu}]
+set north_y [expr {[$core yMax] - $trunk_offset_um * $dbu}]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
+
+set sinks {}
+foreach iterm [$root_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [$iterm getAvgXY] found x y
+  lappend sinks [list $iterm $x $y]
+}
+set root_buffer [add_buffer clock_trunk_root $trunk_buffer $port_x [expr {$trunk_y - 2.0 * $dbu}] $root_net]
+set root_output [[$root_buffer findITerm Y] getNet]
+set top_head [add_buffer clock_trunk_top $trunk_buffer $port_x [expr {$trunk_y + 2.0 * $dbu}] $root_output]
+
+set step [expr {$top_tap_step_um * $dbu}]
+set west [expr {-int(round(($port_x - [$core xMin]) / $step - 0.5))}]
+set east [expr {int(round(([$core xMax] - $port_x) / $step - 0.5))}]
+set columns {}
+for {set column $west} {$column <= $east} {incr column} {
+  set x [expr {min(max($port_x + $column * $step, [$core xMin] + $dbu), [$core xMax] - 4.0 * $dbu)}]
+  set tap_group($column,s) {}
+  set tap_group($column,n) {}
+  lappend columns [list $column $x]
+}
+foreach sink $sinks {
+  lassign $sink iterm x y
+  set column [expr {min(max(int(round(($x - $port_x) / $step)), $west), $east)}]
+  set side [expr {$y < $middle_y ? "s" : "n"}]
+  lappend tap_group($column,$side) $iterm
+}
+
+# Spine nodes, west and east of the head
+set node_net(0) [[$top_head findITerm Y] getNet]
+foreach direction {-1 1} limit [list $west $east] name {w e} {
+  set net $node_net(0)
+  for {set column $direction} {abs($column) <= abs($limit)} {incr column $direction} {
+    set x [lindex [lsearch -index 0 -inline $columns $column] 1]
+    set buffer [add_buffer clock_trunk_spine_$name[expr {abs($column)}] $trunk_buffer $x $trunk_y $net]
+    set net [[$buffer findITerm Y] getNet]
+    set node_net($column) $net
+  }
+}
+
+set tap_nets {}
+set taps {}
+foreach entry $columns {
+  lassign $entry column x
+  foreach side {s n} y [list [expr {$trunk_y + 1.0 * $dbu}] [expr {$north_y - 1.0 * $dbu}]] {
+    if {![llength $tap_group($column,$side)]} continue
+    set index [expr {$column - $west}]
+    set tap [add_buffer clock_trunk_tap_$side$index $trunk_tap_buffer $x $y $node_net($column)]
+    set tap_net [[$tap findITerm Y] getNet]
+    foreach iterm $tap_group($column,$side) {
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    lappend tap_nets [$tap_net getName]
+    lappend taps $tap
+    puts [format "tap %s: %d sinks at x %.1f um" [$tap getName] [llength $tap_group($column,$side)] [expr {$x / $dbu}]]
+  }
+}
+
+# Register trees below the taps
+# The tree is built on the taps' nets and reg_clk alone, so that each gate
 # drives its registers without a tree of its own. The tree builder takes the
 # gates for macros, which it clusters by four over 210 um unless told
 # otherwise, and the gates' registers then arrived up to 400 ps after the
 # ungated ones. A gate's clock pin takes 2.1 fF, four times a flop's, so
 # its clusters are smaller.
 unset_case_analysis [get_ports scan_en]
-clock_tree_synthesis -clk_nets {core_clk reg_clk} -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets [concat $tap_nets reg_clk] -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -macro_clustering_size $clock_gate_cluster_size \
   -macro_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load
@@ -115,13 +193,41 @@ set_case_analysis 0 [get_ports scan_en]
 # routed, so every clock net longer than the limit gets repeaters.
 repair_clock_nets -max_wire_length $top_clock_max_wire_um
 
+# The spine's steps are its own repeaters, so the repeaters that the repair
+# put on the spine's nets come out again: they cost the far taps 17 to 19
+# ps a step. The spine's nets, and the taps' inputs across the partitions,
+# are routed at double width and spacing.
+set removed 1
+set unbuffered 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match wire* [$inst getName]] && ![string match max_length* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} continue
+    set driver ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+    }
+    if {![regexp {^clock_trunk_(root|top|spine_[we][0-9]+)$} $driver]} continue
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr unbuffered
+    set removed 1
+  }
+}
+puts "spine: $unbuffered repeaters taken off"
+
 # Trunk to the partitions
-# One chain of repeaters from the clock pin to each partition's clock pin
+# One chain of repeaters from the root buffer to each partition's clock pin
 # along the south channel. Each chain starts with its own delay stage, so
 # the partitions can be balanced apart.
-set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0}]
-set trunk_y [expr {[[$block getCoreArea] yMin] + $trunk_offset_um * $dbu}]
 set chains {}
 foreach iterm $partition_pins {
   set inst [$iterm getInst]
@@ -129,35 +235,16 @@ foreach iterm $partition_pins {
   set name [$inst getName]
   set distance [expr {abs($pin_x - $port_x) / $dbu}]
   set steps [expr {max(1, int(ceil($distance / $trunk_step_um)))}]
-  set net $root_net
-  for {set step 0} {$step <= $steps} {incr step} {
-    set x [expr {$port_x + ($pin_x - $port_x) * $step / double($steps)}]
-    set master [expr {$step == $steps ? $trunk_tap_buffer : $trunk_buffer}]
-    set buffer [add_buffer clock_trunk_${name}_$step $master $x $trunk_y $net]
+  set net $root_output
+  for {set step_index 0} {$step_index <= $steps} {incr step_index} {
+    set x [expr {$port_x + ($pin_x - $port_x) * $step_index / double($steps)}]
+    set master [expr {$step_index == $steps ? $trunk_tap_buffer : $trunk_buffer}]
+    set buffer [add_buffer clock_trunk_${name}_$step_index $master $x $trunk_y $net]
     set net [[$buffer findITerm Y] getNet]
   }
   $iterm connect $net
   lappend chains [list $iterm [$block findInst clock_trunk_${name}_0]]
   puts "trunk: $name over [format %.1f $distance] um with [expr {$steps + 1}] buffers"
-}
-
-# Root buffer at the clock pin
-# The pin's driver, a BUFx4 outside, took 79 ps into the seven roots of the
-# tree and the trunk, so one trunk buffer beside the pin drives them all.
-# The tree builder's roots hang on a head buffer of their own, where the
-# balance adds the top's delay.
-set port_iterms [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-set root_buffer [add_buffer clock_trunk_root $trunk_buffer $port_x [expr {$trunk_y - 2.0 * $dbu}] $root_net]
-set root_output [[$root_buffer findITerm Y] getNet]
-set top_head [add_buffer clock_trunk_top $trunk_tap_buffer $port_x [expr {$trunk_y + 2.0 * $dbu}] $root_output]
-set top_output [[$top_head findITerm Y] getNet]
-foreach iterm $port_iterms {
-  $iterm disconnect
-  if {[string match clock_trunk_* [[$iterm getInst] getName]]} {
-    $iterm connect $root_output
-  } else {
-    $iterm connect $top_output
-  }
 }
 
 # Trunk buffers legal and fixed
@@ -182,8 +269,10 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
+set top_sides [tap_sides]
+lassign [balance_sides $chains $top_sides $balance_rounds {estimate_parasitics -placement}] chains top_sides
 set leaves [balance_leaves $leaf_balance_rounds {estimate_parasitics -placement}]
-lassign [balance_sides $chains $top_head $balance_rounds {estimate_parasitics -placement}] chains top_head
+lassign [balance_sides $chains $top_sides $balance_rounds {estimate_parasitics -placement}] chains top_sides
 detailed_placement
 foreach inst [$block getInsts] {
   if {[string match clock_delay_* [$inst getName]] || [string match clock_leaf_* [$inst getName]]} { $inst setPlacementStatus FIRM }

@@ -194,16 +194,29 @@ for {set round 0} {$round < $eco_hold_rounds} {incr round} {
 remove_fillers
 set_wire_rc -clock -resistance $top_clock_wire_rc(resistance) -capacitance $top_clock_wire_rc(capacitance)
 estimate_parasitics -placement
+# The trunk's and the spine's chains are their own repeaters: the repair
+# put a repeater on each of their steps and delayed the far taps by about
+# 20 ps a step.
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match clock_trunk_*_clock [$net getName]]} { $net setDoNotTouch 1 }
+}
 # Long top nets get repeaters first: the scan inputs cross up to 500 um of
 # the strip to the far lane, and the repair after the tree left one buffer
 # driving 250 um of them. The scan enable's case analysis is lifted for it,
 # since the repair skips a constant net, and the fifth pass left the scan
 # enables of the multicast FIFOs' clock gates at up to 0.539 ns of slew.
+# The sixth pass's routed scan enables still read up to 0.342 ns at FF
+# against 0.32 ns on 67 pins, about 7% over the placement estimate that the
+# repair had met, so the repair keeps a slew margin.
 unset_case_analysis [get_ports scan_en]
-repair_design -max_wire_length $eco_max_wire_um -max_utilization [expr {$max_utilization($level) * 100}]
+repair_design -max_wire_length $eco_max_wire_um -slew_margin $eco_slew_margin_pct \
+  -max_utilization [expr {$max_utilization($level) * 100}]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin_ps -max_buffer_percent $eco_buffer_percent -skip_buffer_removal \
   -max_utilization [expr {$max_utilization($level) * 100}]
+foreach net [$block getNets] {
+  if {[string match clock_trunk_*_clock [$net getName]]} { $net setDoNotTouch 0 }
+}
 
 # Legalize the new cells only
 # Cells that the repair left alone are locked, so that only new and resized

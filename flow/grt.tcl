@@ -35,6 +35,12 @@ report_worst_slack -min
 
 # Repair on routed parasitics
 set_placement_padding -global -left $place_pad_left -right $place_pad_right
+# The trunk's and the spine's chains are their own repeaters: the repair
+# put a repeater on each of their steps and delayed the far taps by about
+# 20 ps a step.
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match clock_trunk_*_clock [$net getName]]} { $net setDoNotTouch 1 }
+}
 unset_case_analysis [get_ports scan_en]
 repair_design -max_utilization [expr {$max_utilization($level) * 100}]
 set_case_analysis 0 [get_ports scan_en]
@@ -54,6 +60,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$global_route_options \
   -congestion_report_file $out_dir/reports/7_grt_congestion_timing.rpt
+
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match clock_trunk_*_clock [$net getName]]} { $net setDoNotTouch 0 }
+}
 
 # Clock balance on the global route
 if {$grt_clock_balance} {

@@ -13,6 +13,9 @@ set top_clock_wire_rc(capacitance) 0.170
 # Longest clock net behind one buffer
 set top_clock_max_wire_um 60.0
 
+# Spine step: the distance between the register taps' columns
+set top_tap_step_um 60.0
+
 # Delay of one BUFx2 delay buffer of a legalized chain at SS, with its
 # wire: the fourth pass's chains took 23 to 29 ps a buffer on the global
 # route, against the 16 ps that an unlegalized chain reads

@@ -16,6 +16,9 @@ set eco_clock_tolerance_ps 15.0
 # Repeater spacing on long top nets
 set eco_max_wire_um 80
 
+# Slew margin of the long-wire repair, in percent of the limit
+set eco_slew_margin_pct 15
+
 # Hold chains: the delay one buffer adds at each corner, as first assumed,
 # and at SS against setup
 set eco_hold_buffer        HB3xp67_ASAP7_75t_R
