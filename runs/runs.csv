@@ -67,3 +67,5 @@ top_sixth_wide_eco_final,are_top,final,-127.8,-1334.6,-5.0,3836,370,3526.5,21642
 top_head_place,are_top,5_place,0.0,0.0,1.9,,not routed,3025.9,17739,sixth_pass_top.rst
 top_head_grt,are_top,7_grt,0.0,0.0,-143.0,2669,not routed,,18758,sixth_pass_top.rst
 top_head_route,are_top,8_route,,,,2669,11561,,,sixth_pass_top.rst
+seventh_grt,are_top,7_grt,0.0,0.0,-115.5,2669,not routed,,,clock_taps.rst
+taps_grt,are_top,7_grt,0.0,0.0,-87.0,2950,not routed,,17992,clock_taps.rst
