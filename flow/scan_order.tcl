@@ -32,6 +32,22 @@ proc leads_to_scan_out {iterm} {
   return 0
 }
 
+# A load serves the scan output alone when it is the port's gate, or a
+# buffer whose every load serves it alone.
+proc serves_scan_out_alone {iterm} {
+  set inst [$iterm getInst]
+  if {[string match scan_out_gate_* [$inst getName]]} { return 1 }
+  if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+  set output [[$inst findITerm Y] getNet]
+  foreach bterm [$output getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} { return 0 }
+  }
+  foreach sink [net_sinks $output] {
+    if {![serves_scan_out_alone $sink]} { return 0 }
+  }
+  return 1
+}
+
 proc remove_unloaded_buffers {nets} {
   set block [ord::get_db_block]
   set removed 0
@@ -107,6 +123,19 @@ proc order_chains_by_leaf {order_file new_order_file} {
     }
     if {[llength $output_loads] != 1} {
       error "scan order: chain $index ends on [llength $output_loads] scan-out loads"
+    }
+
+    # A chain whose scan-out load also drives functional logic, such as a
+    # buffer that the repair shared between the two, keeps its last flop:
+    # moving that load to another flop would move the logic with it (the
+    # seventh pass of the top read a multicast port's status tag bit 0 in
+    # place of bit 6, which sign-off's equivalence and the gate-level
+    # workload found).
+    if {![serves_scan_out_alone [lindex $output_loads 0]]} {
+      set last [lindex $flops end]
+      set ordered [concat [lsearch -all -inline -not -exact $ordered $last] [list $last]]
+      set new_output $last_output
+      puts "scan order: chain $index keeps its last flop [$last getName], whose scan-out load is shared"
     }
 
     # Stitch again
