@@ -207,7 +207,12 @@ foreach net [[ord::get_db_block] getNets] {
 # enables of the multicast FIFOs' clock gates at up to 0.539 ns of slew.
 # The sixth pass's routed scan enables still read up to 0.342 ns at FF
 # against 0.32 ns on 67 pins, about 7% over the placement estimate that the
-# repair had met, so the repair keeps a slew margin.
+# repair had met, so the repair keeps a slew margin. The seventh pass's
+# scan enable still reached the multicast ports' registers in nets of 63 to
+# 98 pins behind a chain of BUFx24 repeaters, and the routed wire of the
+# last of them, through the crowded gap, slowed its far pins to 0.41 ns at
+# FF: the repair therefore also holds every net to a fanout limit.
+set_max_fanout $eco_max_fanout [current_design]
 unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length $eco_max_wire_um -slew_margin $eco_slew_margin_pct \
   -max_utilization [expr {$max_utilization($level) * 100}]

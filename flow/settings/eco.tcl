@@ -19,6 +19,9 @@ set eco_max_wire_um 80
 # Slew margin of the long-wire repair, in percent of the limit
 set eco_slew_margin_pct 15
 
+# Fanout limit of the long-wire repair, for the ECO's repair only
+set eco_max_fanout 24
+
 # Hold chains: the delay one buffer adds at each corner, as first assumed,
 # and at SS against setup
 set eco_hold_buffer        HB3xp67_ASAP7_75t_R
