@@ -70,3 +70,4 @@ top_head_route,are_top,8_route,,,,2669,11561,,,sixth_pass_top.rst
 seventh_grt,are_top,7_grt,0.0,0.0,-115.5,2669,not routed,,,clock_taps.rst
 taps_grt,are_top,7_grt,0.0,0.0,-87.0,2950,not routed,,17992,clock_taps.rst
 seventh_pass,are_top,9_final,0.0,0.0,-10.6,,319,3520.5,21908,seventh_pass_top.rst
+eco_fanout,are_top,8_eco,,,,,336,,,eco_slew.rst
