@@ -53,11 +53,15 @@ write now meets setup. The rest of the pass's misses have these causes.
   netlist, so it and the static drop have no figure on this pass.
 - Routing, DRC and LVS: 150 of the 319 markers lie in one spot of the north
   channel, x 168.4 to 170 um and y 87.5 to 94 um, above ``u_lane1``'s
-  stream inputs, where the stream registers' hold chains meet the lane's
-  pins at a 0.288 um pitch (cells fill 19% of the 20 x 10 um box around
-  it). About 130 more lie on M5 along the lanes' edges (y 9.6 and 87.5 um),
-  where the top's routes reach the lanes' pins beside the lanes' M5
-  supply straps.
+  stream inputs, and about 130 more on M5 along the lanes' edges (y 9.6 and
+  87.5 um). Reading the top's supply shapes there (final database) shows
+  the cause of both: the top's M5 straps in the north and south channels
+  start 0.1 um from the lanes' edges, and where a strap pair stands over a
+  run of the lane's M5 pins (0.288 um pitch), the pins cannot leave on M5.
+  At x 169.4 to 169.7 um a VSS and a VDD strap stand over three of
+  ``u_lane1``'s pins; at x 72.4 um a VDD strap ends 0.1 um above
+  ``u_lane0``'s ``event_accept[1]``. Cutting the channels' M5 straps back
+  from the partitions' pin edges is the next change to the top's grid.
 - Port skew: the same late stream flit gates as on the sixth pass
   (``lane_in_flit[413]`` 100.7 ps after the mean); the clock taps of commit
   c08d1e4 address them (runs/clock_taps.rst).
