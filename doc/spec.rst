@@ -482,7 +482,10 @@ No chain crosses between ``core_clk`` and ``reg_clk``. Chains are stitched by
 location after global placement. Once the top's tree is built, each of its
 chains keeps its flip-flops but visits all flip-flops of one clock leaf in
 one run, in the order in which the chain first reached that leaf, because a
-direct output-to-input hop between two leaves misses hold by their skew. A scan flip-flop's output is inverted (QN),
+direct output-to-input hop between two leaves misses hold by their skew. A
+chain whose scan-out load also drives functional logic, such as a buffer
+that the placement repair shared between the two, keeps its last flip-flop
+last, so that the reorder moves no functional connection. A scan flip-flop's output is inverted (QN),
 which the scan shift simulation allows for. Every ``scan_out`` port of the top
 is the AND of its chain's last output and ``scan_en``, so it is 0 in the
 functional mode. Most chains end on data flip-flops without a reset, and an
