@@ -72,9 +72,14 @@ signoff-levels: signoff-are_top
 	done; \
 	exit $$status
 
+# The layout checks and their bad inputs run one after the other: both
+# build the flat SPEF, and under make -j3 the two builds of one file raced.
 own-checks: views-are_top
-	$(MAKE) --no-print-directory -k reset-sim reset-sim-fails scan-sim scan-sim-fails \
-	  layout-checks layout-checks-fails
+	@status=0; \
+	$(MAKE) --no-print-directory -k reset-sim reset-sim-fails scan-sim scan-sim-fails || status=1; \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
+	$(MAKE) --no-print-directory layout-checks-fails || status=1; \
+	exit $$status
 
 signoff:
 	@status=0; \
