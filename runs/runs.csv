@@ -71,3 +71,5 @@ seventh_grt,are_top,7_grt,0.0,0.0,-115.5,2669,not routed,,,clock_taps.rst
 taps_grt,are_top,7_grt,0.0,0.0,-87.0,2950,not routed,,17992,clock_taps.rst
 seventh_pass,are_top,9_final,0.0,0.0,-10.6,,319,3520.5,21908,seventh_pass_top.rst
 eco_fanout,are_top,8_eco,,,,,336,,,eco_slew.rst
+pin_edges,are_top,8_route,,,-60.0,2738,11466,,,pin_edges.rst
+eighth_pass,are_top,9_final,0.0,0.0,-5.4,2950,303,3490.5,21309,eighth_pass_top.rst

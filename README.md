@@ -13,49 +13,53 @@ hardened levels: `are_lane` (placed four times), `are_combine` and `are_top`.
 
 ## Status
 
-The partitions were built again from their tree stage and signed off at
-commit 77c0067: the lane and the combine read **SIGNOFF PASS**. The top's
-sixth pass was built from synthesis at commit 77c0067, with the multicast
-ports in 12.96 um gaps beside the combine, and given a full `signoff` run
-there (runs/sixth_pass_top.rst). That run read SIGNOFF FAIL on record
-before the pass's figures were recorded, and a run of record with the
-checks that give the figures then passes it. The top stands OPEN on routing, DRC, LVS,
-slack, electrical, clocks and IR drop, each in signoff/pending with its
-figure. A second build from the same commit with 18.576 um gaps left 370
-router markers in place of 3,257 after the ECO's route and was not signed
-off; the floorplan now holds those gaps and leaves the register block's
-limit registers out of the ports' rows. That floorplan (commit 30ccf0a) was
-placed, with setup +166.4 ps and every stream and multicast port path under
-250 ps, and taken through the global route (setup +14.7 ps) and the first
-route iteration (11,561 markers); its ECO and sign-off have not been run. Each figure names its run in the table; top figures are the sixth
-pass's unless marked.
+The eighth pass is the first build of every level by one command,
+`make signoff -j3`, from a clean checkout of commit c08d1e4
+(runs/eighth_pass_top.rst), in 297 minutes. It rebuilt the lane and the combine with the
+same netlists and sign-off figures as their recorded builds, both
+**SIGNOFF PASS**, and the top with the same synthesized netlist and
+placement, byte for byte, as the seventh pass of the working build. Its top
+has the clock spine with a tap in each 60 um column (runs/clock_taps.rst):
+port skew now passes at every corner, and setup (+46.9 ps at SS),
+equivalence, the gate-level bench and power pass. The top reads SIGNOFF
+FAIL, open on routing, DRC, LVS, slack, electrical, clocks and IR drop,
+each in signoff/pending with its figure; the record check failed only
+because the figures were new, and passes once they are recorded. Two flow
+changes since that commit have no full build yet: the scan reorder keeps a
+chain's last flop when its scan-out load drives logic (fc4922d; the
+seventh pass, runs/seventh_pass_top.rst, failed equivalence on it, the
+eighth did not meet the case), and the ECO's long-wire repair holds every
+net to a fanout of 24 (2bb074d; on the seventh pass's route the data slews
+over the limit fell from 105 and 149 pins at SS and FF to 2 and none,
+runs/eco_slew.rst).
 
 The table gives the requirements' targets against what has been measured.
 Timing is at SS (0.63 V, 100 C) for setup and at SS, TT and FF for hold,
 with 5% OCV, 10% on the SRAM, the 28 ps setup and 10 ps hold uncertainty,
-propagated clocks and extracted parasitics, from the `signoff` runs.
+propagated clocks and extracted parasitics, from the `signoff` runs. Top
+figures are the eighth pass's unless marked.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 0.9375 ns | lane +26.0 ps, combine +12.6 ps; top -173.6 ps on 16 endpoints, the register block's write of the multicast enables and limits (second build -127.8 ps) | `signoff run`, both modes |
-| Hold at SS, TT and FF | met | lane +4.3 ps, combine +4.3 ps; top -3.8 ps at SS on 1 endpoint and at FF on 23 | `signoff run` |
-| Port-register skew | 5% of the period (46.9 ps) | lane 22.9 ps, combine 13.1 ps; top 67.6 ps at SS (36 of 1,556), 54.9 ps at TT, 48.9 ps at FF, late stream input registers | `signoff run`, clocks |
-| Clock insertion and skew | plan: under 350 ps, port registers within 30 ps | 397.4 to 546.6 ps across all 25,096 registers at SS (mean 454.1 ps); top's port registers within +92.5 ps (SS) and +67.3 ps (FF) | `make clock-tree` (flat) |
-| Clock slew at TT | 60 ps | within the limit at every level | `signoff run`, clocks |
+| Core clock, setup at SS | 0.9375 ns | lane +26.0 ps, combine +12.6 ps, top +46.9 ps | `signoff run`, both modes |
+| Hold at SS, TT and FF | met | lane +4.3 ps, combine +4.3 ps; top -4.0 ps at SS (1 endpoint), -3.7 ps at TT (3), -5.4 ps at FF (23) | `signoff run` |
+| Port-register skew | 5% of the period (46.9 ps) | lane 22.9 ps, combine 13.1 ps; top within the limit at SS, TT and FF | `signoff run`, clocks |
+| Clock insertion and skew | plan: under 350 ps, port registers within 30 ps | 397.4 to 546.6 ps on the sixth pass; eighth pass 362.7 to 455.2 ps across all 25,096 registers at SS (mean 422.5 ps), port registers within -38.3 ps at SS and -21.0 ps at FF | `make clock-tree` (flat) |
+| Clock slew at TT | 60 ps | lane and combine within; top 75.9 ps on 24 of 4,450 clock pins (the register block's stream counters) | `signoff run`, clocks |
 | Throughput | 1.0 pair per cycle | 1.0000 | bench run `workload` |
 | Credit return | at most 6 cycles from the read | 1 cycle by design; 7 cycles from flit on the pins to its credit | spec 9.4, bench run `smallest` |
 | Coverage | 90% of lines and branches | 100% (545 of 545 lines, 249 of 249 branches) | `signoff --only coverage`, in CI |
-| Stream and multicast paths | 375 ps budget, plan under 250 ps | placed: stream in 134.8 ps, credit 170.8 ps, multicast out 169.2 to 173.7 ps, multicast credit 83.0 ps; routed: stream in 435.6 ps (behind hold chains), credit 209.3 ps, multicast out 225.2 to 258.4 ps, multicast credit 235.2 ps | `make report-are_top`, placed and `REPORT_STAGE=final PARASITICS=spef` |
+| Stream and multicast paths | 375 ps budget, plan under 250 ps | placed: stream in 134.8 ps, credit 170.8 ps, multicast out 169.2 to 173.7 ps, multicast credit 83.0 ps; routed (sixth pass): stream in 435.6 ps (behind hold chains), credit 209.3 ps, multicast out 225.2 to 258.4 ps, multicast credit 235.2 ps | `make report-are_top`, placed and `REPORT_STAGE=final PARASITICS=spef` |
 | ECO paths (R1) | about 350 ps | mcast0 369.7 ps, mcast1 358.4 ps out; credits 326.6 and 256.2 ps (global route, estimates) | runs/eco_trial.rst |
-| SLVT share | at most 35% | lane 19.9%, combine 13.7%, top 4.4%, 16.4% overall | `make slvt-share` |
+| SLVT share | at most 35% | lane 19.9%, combine 13.7%, top 4.0%, 16.4% overall | `make slvt-share` |
 | Utilization | lane 52%, combine 54% | lane 51.90%, combine 53.90% on the derived outlines (108.000 and 91.584 um wide) | `make utilization`, runs/partition_outline.rst |
-| Plain channels | at most 12 um | 2.16 um between lanes, 10.24 um east reserve; the combine's 12.96 um gaps hold cells | `make utilization` |
-| Static IR drop | 3% per rail; partition 1.0%, top 2.0% | own check, SRAMs at 3 mW: lane 0.422% (VDD) and 0.371% (VSS), combine 0.352% and 0.403%, top 1.571% and 1.562%; `signoff`, SRAMs at 8.87 mW: lane 0.50% and combine 0.50%, top 5.20% and 3.99% | `make ir-drop`, `signoff run` |
-| Power at SS | | lane 40.6 mW, combine 24.3 mW, whole engine 194.0 mW (sign-off's SRAM power) | `signoff run`, bench workload on the final netlist |
-| DRC, LVS, routing | clean | lane and combine pass; top 3,257 router markers (second build 370), 513 DRC markers on 118 of 590 windows, 153 shorts in LVS | `signoff run` |
+| Plain channels | at most 12 um | 2.16 um between lanes, 10.24 um east reserve; the combine's 18.576 and 18.600 um gaps hold the multicast ports | `make utilization` |
+| Static IR drop | 3% per rail; partition 1.0%, top 2.0% | own check, SRAMs at 3 mW: lane 0.422% (VDD) and 0.371% (VSS), combine 0.352% and 0.403%, top 1.603% and 1.571%; `signoff`, SRAMs at 8.87 mW: lane 0.50% and combine 0.50%, top 6.08% and 4.22% | `make ir-drop`, `signoff run` |
+| Power at SS | | lane 40.6 mW, combine 24.3 mW, whole engine 193.4 mW (sign-off's SRAM power) | `signoff run`, bench workload on the final netlist |
+| DRC, LVS, routing | clean | lane and combine pass; top 303 router markers, 108 DRC markers on 120 of 600 windows, 13 shorts in LVS | `signoff run` |
 | Routing layers | partitions to M5, top to M7 | partitions M2 to M5, top M2 to M7 | `signoff run`, routing |
-| Size | lane 21,000, combine 18,000, top 13,000 | 23,004 and 19,880 placed cells on the derived outlines; top 22,201 (with the ECO's cells, 1,943 of them hold buffers) | final layouts |
-| Outline | strip of about 6:1 | 584.928 x 97.2 um (6.02:1) as built; 596.160 x 97.2 um (6.13:1) with the gaps now set | spec 7.1 and 7.2 |
+| Size | lane 21,000, combine 18,000, top 13,000 | 23,004 and 19,880 placed cells on the derived outlines; top 21,309 (with the ECO's cells, 1,556 of them hold buffers) | final layouts |
+| Outline | strip of about 6:1 | 596.160 x 97.2 um (6.13:1) | spec 7.1 and 7.2 |
 | Sign-off | SIGNOFF PASS at every level | lane PASS, combine PASS; top OPEN (routing, DRC, LVS, slack, electrical, clocks and IR drop, all listed) | `signoff run`, signoff/pending |
 
 ## What is closed and what is open
@@ -67,53 +71,55 @@ branch reached, mutants above the bars), the constraints by mode, and the
 flow through synthesis, scan, floorplan, power grid, placement, clock tree,
 global and detailed route, final database, GDS and hand-off views (LEF,
 Liberty per corner, netlist, SPEF, SDC) at every level, with a timing ECO
-stage on the top's routed database (flow/eco.tcl). The lane and the
-combine are signed off on outlines derived from their final cell area,
-with their chains ordered by clock leaf, meet their utilization targets,
-and rebuild from a clean checkout with the same figures. At placement every
-level meets setup at SS, and every stream and multicast port path of the
-top is under 250 ps, the multicast credit input now 83.0 ps since its
-register lost the reset gate that stood between it and the pin. The
-multicast ports stand in gaps beside the combine, out of the channels where
-the fifth pass's route failed. Every reserved flit bit has a tie cell beside
-its pin, and the ECO repairs the scan enable's slew, so only 2 pins exceed
-the data slew at SS (51 on the fifth pass), and clock slew is within 60 ps at
-TT. On the final netlists the scan flush passes through all 24 chains, the
-four-state reset simulation sees no unknown output, and the project's own
-IR-drop check passes at every level with each SRAM at 3 mW.
+stage on the top's routed database (flow/eco.tcl). `make signoff` rebuilds
+and signs off every level from a clean checkout in one command (about
+five hours on this machine), and repeats the recorded partition builds
+exactly. The lane and the combine are signed off on outlines derived from
+their final cell area, with their chains ordered by clock leaf, and meet
+their utilization targets. The top meets setup at SS with 46.9 ps to
+spare, and its port registers are within the skew limit at every corner,
+from a clock spine with taps for the top's register groups as the plan
+describes. The top's equivalence with the RTL, its gate-level bench runs
+and its power pass. On the final netlists the scan flush passes through all
+24 chains, the four-state reset simulation sees no unknown output, and the
+project's own IR-drop check passes at every level with each SRAM at 3 mW.
 
 Open:
 
-- The top's route is not clean: 3,257 router markers after the ECO's
-  seven iterations, 513 DRC markers on 118 of the 590 windows that the deck
-  drew, most where the west gap meets the north channel, and 153 LVS shorts. 2,261 of the markers lie
-  in the 12.96 um gaps, which hold the multicast ports at up to 88% of
-  their area. The same commit built with 18.576 um gaps left 370 markers;
-  the floorplan now sets those gaps, and that build was not signed off.
-- Setup misses by 173.6 ps at SS on 16 endpoints: the register block's
-  limit registers take their names from the ports' limit inputs, so the
-  floorplan held them in the gaps, and the write decode of the multicast
-  enables and limits crossed the strip. The floorplan now leaves them out
-  (commit fdb0a12), which no build has yet carried through. Hold misses by
-  3.8 ps at SS on 1 endpoint and at FF on 23.
-- The stream input registers arrive up to 67.6 ps after the mean at SS,
-  over the 46.9 ps port skew limit on 36 of 1,556 port registers: their
-  flit gates are the tree's latest leaves. 67 pins exceed the 0.32 ns data
-  slew at FF (0.342 ns).
-- The sign-off's IR check reads 5.20% and 3.99% against the top's 2.0%
+- The top's route is not clean: 303 router markers after the ECO's seven
+  iterations, 108 DRC markers on 120 of the 600 windows that the deck drew,
+  and 13 LVS shorts. 201 of the markers lie within about 1.6 um of the
+  lanes' north and south pin edges, where the top's channel M5 straps stand
+  over the lanes' M5 pins (a strap pair over three of ``u_lane1``'s pins at
+  x 169.4 um; a strap end 0.1 um above a pin of ``u_lane0``). Cutting those
+  straps back 1.2 um from the pin edges took the first route iteration's
+  markers in those bands from 1,997 to 1,793 and the total from 11,833 to
+  11,466 on the same placement (runs/pin_edges.rst); it is not in the flow.
+- Hold misses by 4.0 ps at SS on 1 endpoint and by 5.4 ps at FF on 23,
+  stream inputs behind their hold chains.
+- 64 pins at SS and 96 at FF exceed the 0.32 ns data slew (0.400 ns), the
+  scan enables of the multicast ports; the ECO's fanout limit (2bb074d)
+  removes them on the seventh pass's route but has no full build yet. Clock
+  slew at TT reaches 75.9 ps on 24 clock pins of the register block's stream
+  counters, behind clock gates of 32 registers.
+- The sign-off's IR check reads 6.08% and 4.22% against the top's 2.0%
   share, because the locked limits add 3 mW to each SRAM model's own
   5.87 mW where the requirements fix 3 mW a SRAM; this limit misstates the
   requirement and is listed in signoff/pending. The own check passes.
-- Flat timing reads hold -16.1 ps at SS (46 endpoints) and -22.5 ps at FF
-  (186) in the functional mode and -9.3 ps in the shift mode. The flat
-  clock tree reads 397.4 to 546.6 ps of insertion at SS against the plan's
-  350 ps.
+- Flat timing of the eighth pass meets setup in both modes and hold
+  everywhere but one endpoint at FF in the functional mode (-0.7 ps). The
+  flat clock tree reads 362.7 to 455.2 ps of insertion at SS (mean
+  422.5 ps) against the plan's 350 ps, and a stream input's valid register
+  38.3 ps ahead of the mean at SS against the plan's 30 ps (the leaf
+  balance leads the stream inputs by 30 ps for their hold).
+- `make signoff -j3` from the clean checkout ran every check but two of
+  the bad-input runs: flat timing's and the clock tree's, whose flat SPEF
+  builds raced and whose placed views needed the partitions' placement
+  views. They are being run alone on the same build; the Makefile now
+  runs them in turn and builds those views (a5919d8).
 - The placed floorplan check holds a partition between its final target
   and 5 points under it, since the tree and its hold repair add about 3.5
   points after placement.
-- `make signoff` has not been run from a clean checkout in one command;
-  the partitions were rebuilt from a clean checkout, and the top from
-  synthesis in the working build.
 - The ECO revision (`are_top_eco`) is not started; the trial misses the
   moved output paths by 19.7 and 8.4 ps.
 - Three mutants survive that no port of `are_top` can show: a flushed sum
@@ -159,7 +165,7 @@ also needs Rumur (Debian package `rumur`, `make model-deps`).
 | `make views-are_lane` (and `are_combine`, `are_top`) | Flow of one level to its GDS and hand-off views in build/LEVEL/views |
 | `make place-are_lane` (and `cts-`, `grt-`, `route-`, `final-`, `gds-`) | Flow of one level through that stage |
 | `make eco-are_top` | The top's timing ECO on its routed database (late clock leaves trimmed, hold chains sized on the routed extraction, repeaters, setup repair, route again) |
-| `make signoff` | Every level from a clean checkout to its views, `signoff run` of each level, and the project's own checks with their expected failures (outside CI) |
+| `make signoff -j3` | Every level from a clean checkout to its views, `signoff run` of each partition as soon as its views stand and then of the top, and the project's own checks with their expected failures (outside CI; the top's stages run on TOP_THREADS, 8) |
 | `make own-checks` | The project's own checks below with their expected failures, on the final layouts |
 | `make layout-checks`, `make reset-sim`, `make scan-sim` | The project's own checks on the final layouts (`LAYOUT_CHECK_STAGE=place` or `SIM_STAGE=place` for the placed ones) |
 | `make eco-trial` | The top placed and globally routed with `mcast0` and `mcast1` on the east edge |
