@@ -24,6 +24,25 @@ set block [ord::get_db_block]
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set root_net [$block findNet core_clk]
 
+# Pin edges free for the signal routes
+# The floorplan's M5 obstructions along the partitions' north and south
+# edges kept the grid's straps off them; the routes need them now.
+set edges {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend edges [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+}
+set freed 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne "M5"} continue
+  if {[$box yMin] in $edges || [$box yMax] in $edges} {
+    odb::dbObstruction_destroy $obstruction
+    incr freed
+  }
+}
+puts "pin edges: $freed M5 obstructions taken away"
+
 # Partition clock pins off the tree
 set partition_pins {}
 foreach inst [$block getInsts] {

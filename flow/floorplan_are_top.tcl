@@ -378,4 +378,21 @@ puts [format "west region: %d instances in %.3f %.3f %.3f %.3f" $west_count {*}$
 # the power grid.
 create_blockage -soft -region [list [expr {$die_right - $eco_band_width}] $die_bottom $die_right $die_top]
 
+# Pin edges
+# The channels' M5 straps stopped 0.1 um from the partitions' edges, and
+# where a strap stood over a run of a partition's M5 pins, those pins could
+# not leave on M5: the seventh pass's route left 226 of its 318 markers
+# within 1.6 um of those edges. A routing obstruction on M5 along each
+# partition's north and south edge keeps the grid's straps off; the tree
+# stage takes it away again for the signal routes. On the eighth pass's
+# placement the ECO's route then left 23 markers there in place of 201.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $sram_master} continue
+  set box [$inst getBBox]
+  set clearance [expr {round($pin_edge_clearance_um * $dbu)}]
+  foreach {bottom top} [list [$box yMax] [expr {[$box yMax] + $clearance}] [expr {[$box yMin] - $clearance}] [$box yMin]] {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] [$box xMin] $bottom [$box xMax] $top
+  }
+}
+
 write_db $out_dir/3_floorplan.odb

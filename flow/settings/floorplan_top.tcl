@@ -83,3 +83,7 @@ set eco_band_layers      {M6 M7}
 set eco_corridor_layer   M6
 set eco_corridor_west    12.960
 set eco_corridor_east    25.920
+
+# Band along each partition's north and south edge kept free of the grid's
+# M5 straps, so that the partitions' M5 pins can leave on M5
+set pin_edge_clearance_um 1.2
