@@ -726,7 +726,9 @@ a small tree of its own in the west region.
 Each partition has M1 and M2 follow-pin rails and M5 straps, with its supply
 pins on M5, and a macro grid that joins the SRAMs' M4 supply pins to M5. The
 top adds M6 and M7 straps over the whole strip and joins the partitions' M5
-pins from M6. The 3% static drop is shared as 1.0% inside a partition and
+pins from M6. Its M5 straps in the channels stop at least 1.2 um short of
+the partitions' north and south edges, so that the partitions' M5 signal
+pins can leave on M5. The 3% static drop is shared as 1.0% inside a partition and
 2.0% in the top, because the drops of the levels add. The top is fed from
 the die's bumps, each rail's on a 50 um grid. A bump lands on a pad of
 16 um whose via stack reaches every M7 strap of its rail beneath it, so the

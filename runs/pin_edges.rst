@@ -28,7 +28,21 @@ Of them within 1.6 um of the lanes' edges   1,997            1,793
 Of them at x 168 to 171 um, north channel   188              184
 ==========================================  ===============  ===============
 
-The change takes a tenth of the markers off the pin edges at the first
-iteration and leaves the spot above ``u_lane1``'s stream inputs as it was,
-so that spot has another cause as well. The change is not in the flow;
-the ECO's route of this run had not finished when this record was written.
+The same run then went through the ECO of commit 2bb074d (with its fanout
+limit, which the eighth pass did not have; run ``eco_fanout`` had that
+limit without the change to the straps, on the seventh pass's route).
+
+==========================================  ===========  ===========  ===========
+After the ECO's route (seven iterations)    eighth pass  eco_fanout   pin_edges
+==========================================  ===========  ===========  ===========
+Router markers                              303          336          181
+Of them within 1.6 um of the lanes' edges   201          198          23
+Of them at x 168 to 171 um, north channel   91           98           114
+Hold chain buffers                          1,556        1,767        1,859
+==========================================  ===========  ===========  ===========
+
+With the straps cut back, the markers along the lanes' pin edges fall from
+about 200 to 23 and the total from 303 to 181; the spot above
+``u_lane1``'s stream inputs stays, so it has another cause. Commit
+618fd7b puts the change into the flow. No full build or sign-off run has
+carried it yet.

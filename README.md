@@ -24,14 +24,17 @@ port skew now passes at every corner, and setup (+46.9 ps at SS),
 equivalence, the gate-level bench and power pass. The top reads SIGNOFF
 FAIL, open on routing, DRC, LVS, slack, electrical, clocks and IR drop,
 each in signoff/pending with its figure; the record check failed only
-because the figures were new, and passes once they are recorded. Two flow
-changes since that commit have no full build yet: the scan reorder keeps a
+because the figures were new, and passes once they are recorded. Three
+flow changes since that commit have no full build yet: the scan reorder keeps a
 chain's last flop when its scan-out load drives logic (fc4922d; the
 seventh pass, runs/seventh_pass_top.rst, failed equivalence on it, the
 eighth did not meet the case), and the ECO's long-wire repair holds every
 net to a fanout of 24 (2bb074d; on the seventh pass's route the data slews
 over the limit fell from 105 and 149 pins at SS and FF to 2 and none,
-runs/eco_slew.rst).
+runs/eco_slew.rst), and the top's channel M5 straps stop 1.2 um short of
+the partitions' pin edges (618fd7b; on the eighth pass's placement the
+ECO's route then left 181 markers in place of 303, 23 of them at the pin
+edges in place of 201, runs/pin_edges.rst).
 
 The table gives the requirements' targets against what has been measured.
 Timing is at SS (0.63 V, 100 C) for setup and at SS, TT and FF for hold,
@@ -91,10 +94,11 @@ Open:
   and 13 LVS shorts. 201 of the markers lie within about 1.6 um of the
   lanes' north and south pin edges, where the top's channel M5 straps stand
   over the lanes' M5 pins (a strap pair over three of ``u_lane1``'s pins at
-  x 169.4 um; a strap end 0.1 um above a pin of ``u_lane0``). Cutting those
-  straps back 1.2 um from the pin edges took the first route iteration's
-  markers in those bands from 1,997 to 1,793 and the total from 11,833 to
-  11,466 on the same placement (runs/pin_edges.rst); it is not in the flow.
+  x 169.4 um; a strap end 0.1 um above a pin of ``u_lane0``). The flow now
+  cuts those straps back 1.2 um (618fd7b), which on the same placement left
+  181 markers after the ECO, 23 of them at the pin edges
+  (runs/pin_edges.rst); 114 stay at x 168 to 171 um above ``u_lane1``'s
+  stream inputs, whose cause is not yet known.
 - Hold misses by 4.0 ps at SS on 1 endpoint and by 5.4 ps at FF on 23,
   stream inputs behind their hold chains.
 - 64 pins at SS and 96 at FF exceed the 0.32 ns data slew (0.400 ns), the
@@ -115,8 +119,9 @@ Open:
 - `make signoff -j3` from the clean checkout ran every check but two of
   the bad-input runs: flat timing's and the clock tree's, whose flat SPEF
   builds raced and whose placed views needed the partitions' placement
-  views. They are being run alone on the same build; the Makefile now
-  runs them in turn and builds those views (a5919d8).
+  views. Run alone afterwards on the same build, both failed as
+  expected; the Makefile now runs them in turn and builds those views
+  (a5919d8).
 - The placed floorplan check holds a partition between its final target
   and 5 points under it, since the tree and its hold repair add about 3.5
   points after placement.
