@@ -86,4 +86,4 @@ with each SRAM at 3 mW. The bad inputs of utilization, SLVT share, static
 drop and both simulations failed as expected. Those of flat timing and the
 clock tree did not run in the command: under make -j3 two builds of the
 flat SPEF raced, and the placed views needed the partitions' placement
-views, which the command had not built. They are being run alone on the same build; the Makefile now runs them in turn and builds those views (a5919d8).
+views, which the command had not built. Run alone afterwards on the same build, both failed as expected; the Makefile now runs them in turn and builds those views (a5919d8).

@@ -15,8 +15,8 @@ hardened levels: `are_lane` (placed four times), `are_combine` and `are_top`.
 
 The eighth pass is the first build of every level by one command,
 `make signoff -j3`, from a clean checkout of commit c08d1e4
-(runs/eighth_pass_top.rst), in 297 minutes. It rebuilt the lane and the combine with the
-same netlists and sign-off figures as their recorded builds, both
+(runs/eighth_pass_top.rst), in 297 minutes. It rebuilt the lane and the
+combine with the same netlists and sign-off figures as their recorded builds, both
 **SIGNOFF PASS**, and the top with the same synthesized netlist and
 placement, byte for byte, as the seventh pass of the working build. Its top
 has the clock spine with a tap in each 60 um column (runs/clock_taps.rst):
@@ -24,11 +24,13 @@ port skew now passes at every corner, and setup (+46.9 ps at SS),
 equivalence, the gate-level bench and power pass. The top reads SIGNOFF
 FAIL, open on routing, DRC, LVS, slack, electrical, clocks and IR drop,
 each in signoff/pending with its figure; the record check failed only
-because the figures were new, and passes once they are recorded. Three
-flow changes since that commit have no full build yet: the scan reorder keeps a
+because the figures were new, and a run of record with the checks that
+give the figures passes since they are recorded. Every figure below comes
+from commit c08d1e4's build unless marked. Three flow
+changes since that commit have no full build yet: the scan reorder keeps a
 chain's last flop when its scan-out load drives logic (fc4922d; the
 seventh pass, runs/seventh_pass_top.rst, failed equivalence on it, the
-eighth did not meet the case), and the ECO's long-wire repair holds every
+eighth did not meet the case), the ECO's long-wire repair holds every
 net to a fanout of 24 (2bb074d; on the seventh pass's route the data slews
 over the limit fell from 105 and 149 pins at SS and FF to 2 and none,
 runs/eco_slew.rst), and the top's channel M5 straps stop 1.2 um short of
