@@ -43,6 +43,11 @@ Hold chain buffers                          1,556        1,767        1,859
 
 With the straps cut back, the markers along the lanes' pin edges fall from
 about 200 to 23 and the total from 303 to 181; the spot above
-``u_lane1``'s stream inputs stays, so it has another cause. Commit
+``u_lane1``'s stream inputs stays. Its 114 markers lie on M2 to M4 at
+x 169.1 to 169.8 um, beside the via stacks of a VSS and VDD M5 strap pair
+(x 169.38 to 169.69 um), where the cells fill 70% of the 3 x 7.5 um box
+above the lane's edge: 26 stream input registers, 27 hold chain buffers,
+the north tap of column 2 with its tree's root buffer, and long-wire
+repeaters (run ``pin_edges``, ECO database). Commit
 618fd7b puts the change into the flow. No full build or sign-off run has
 carried it yet.

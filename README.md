@@ -100,7 +100,8 @@ Open:
   cuts those straps back 1.2 um (618fd7b), which on the same placement left
   181 markers after the ECO, 23 of them at the pin edges
   (runs/pin_edges.rst); 114 stay at x 168 to 171 um above ``u_lane1``'s
-  stream inputs, whose cause is not yet known.
+  stream inputs, beside the via stacks of an M5 strap pair where cells
+  fill 70% of the area (stream registers, hold chains, a clock tap).
 - Hold misses by 4.0 ps at SS on 1 endpoint and by 5.4 ps at FF on 23,
   stream inputs behind their hold chains.
 - 64 pins at SS and 96 at FF exceed the 0.32 ns data slew (0.400 ns), the
