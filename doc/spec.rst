@@ -580,6 +580,15 @@ output register, with the four FIFO entries that feed it through the read
 multiplexer, from the strip's middle towards the pins' edge in pin order.
 Placement builds the multiplexers and counters around these registers.
 
+The floorplan sets each lane input's 66 stream registers, with their clock
+gates, over the lane pins they feed, in pin order and in a stagger: each
+register a step further along its box than the one before, in the next
+row. Set as full columns, 33 registers high across a channel, they had
+stood as walls of M2 pins and blockages, and the global route's last
+overflow lay in their gcells alone. No stream register stands under one of
+the channels' VSS and VDD M5 strap pairs, whose via stacks take the tracks
+over the pins beside each rail.
+
 7.2 Outline from the final cell area
 ------------------------------------
 

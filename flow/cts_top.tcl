@@ -86,7 +86,7 @@ foreach gate [$block getInsts] {
     lappend sinks [list $iterm [expr {$x / $dbu}] [expr {$y / $dbu}]]
   }
   $gate swapMaster $gate_master
-  set groups [sink_groups $sinks $clock_gate_sinks $clock_cluster_diameter]
+  set groups [sink_groups $sinks $clock_gate_sinks $clock_gate_diameter_um]
   for {set index 0} {$index < [llength $groups]} {incr index} {
     set group [lindex $groups $index]
     set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group] * $dbu}]

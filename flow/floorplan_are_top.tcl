@@ -263,7 +263,97 @@ for {set port 0} {$port < 4} {incr port} {
 }
 
 # Stream registers
-# Each lane input's flit, valid and credit registers, over its lane pins
+# Each lane input's flit, valid and credit registers, over its lane pins.
+# Set in full columns, 33 registers high, they stood as walls across a
+# channel, with their M2 pins and blockages in every row: on the eighth
+# pass's netlist, with the pin-edge obstructions, the global route's last
+# overflow lay in the gcells of such columns alone, and the ECO's route
+# left 114 of its 181 markers in one of them, above u_lane1's first input.
+# They now stand in a stagger: the registers in pin order, the x of each a
+# step further along the box than the one before and its row the next, so
+# that each register stands near the x of its pin and a gcell column meets
+# only a few of them. On the same netlist, the first global route then
+# overflowed nowhere, against 2,738 times.
+#
+# The channels' M5 straps stand in VSS and VDD pairs, and each pair drops a
+# via stack onto every rail under it, which takes the M2 to M4 tracks over
+# the pins beside the rail. No register stands under a pair, with a
+# clearance: each goes to the nearest free place in its row, by whole
+# sites, that neither a pair nor a placed cell takes.
+source $flow_dir/settings/pdn.tcl
+set strap_pairs {}
+set pair_width [expr {2 * $m5_strap_width + $m5_strap_spacing}]
+for {set x [expr {[[$block getCoreArea] xMin] / double($dbu) + $m5_strap_offset - $m5_strap_width / 2.0}]} \
+    {$x < $core_right} {set x [expr {$x + $m5_strap_pitch}]} {
+  lappend strap_pairs [list [expr {round(($x - $strap_clearance_um) * $dbu)}] \
+    [expr {round(($x + $pair_width + $strap_clearance_um) * $dbu)}]]
+}
+proc placed_rows {} {
+  set rows [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  return $rows
+}
+proc place_free {x0 y x1} {
+  foreach pair $::strap_pairs {
+    lassign $pair left right
+    if {$left < $x1 && $right > $x0} { return 0 }
+  }
+  if {![dict exists $::placed_by_row $y]} { return 1 }
+  foreach entry [dict get $::placed_by_row $y] {
+    lassign $entry left right
+    if {$left < $x1 && $right > $x0} { return 0 }
+  }
+  return 1
+}
+proc place_staggered {name box cells} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign $box x0 y0 x1 y1
+  set left  [expr {round($x0 * $dbu)}]
+  set right [expr {round($x1 * $dbu)}]
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] >= round($y0 * $dbu) && [$row_box yMax] <= round($y1 * $dbu) &&
+        [$row_box xMin] <= $left && [$row_box xMax] >= $right} {
+      lappend rows [list [$row_box yMin] $row]
+    }
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set row_count [llength $rows]
+  if {$row_count == 0} { error "no row spans the box of $name" }
+  set widest [tcl::mathfunc::max {*}[lmap inst $cells {[$inst getMaster] getWidth}]]
+  set step [expr {($right - $left - $widest) / double(max(1, [llength $cells] - 1))}]
+  set index 0
+  foreach inst $cells {
+    lassign [lindex $rows [expr {$index % $row_count}]] row_y row
+    set site [[$row getSite] getWidth]
+    set origin_x [lindex [$row getOrigin] 0]
+    set width [[$inst getMaster] getWidth]
+    set target [expr {$origin_x + round(($left + $index * $step - $origin_x) / $site) * $site}]
+    set found ""
+    for {set offset 0} {$offset <= 6 * $dbu} {incr offset $site} {
+      foreach x [list [expr {$target + $offset}] [expr {$target - $offset}]] {
+        if {[place_free $x $row_y [expr {$x + $width}]]} { set found $x; break }
+      }
+      if {$found ne ""} break
+    }
+    if {$found eq ""} { error "no free place for [$inst getName] in $name" }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $found $row_y
+    $inst setPlacementStatus FIRM
+    dict lappend ::placed_by_row $row_y [list $found [expr {$found + $width}] $inst]
+    incr index
+  }
+  puts [format "placed %-12s %4d cells staggered over %d rows of %.3f %.3f %.3f %.3f" \
+    $name [llength $cells] $row_count $x0 $y0 $x1 $y1]
+}
+
+set placed_by_row [placed_rows]
 foreach entry $partition_row {
   lassign $entry name master
   if {$master ne "are_lane"} continue
@@ -287,7 +377,7 @@ foreach entry $partition_row {
       }
     }
     lassign $channel($edge) y0 y1
-    place_in_box ${name}_in$input [list [expr {$x0 - $stream_box_margin}] $y0 \
+    place_staggered ${name}_in$input [list [expr {$x0 - $stream_box_margin}] $y0 \
       [expr {$x1 + $stream_box_margin}] $y1] [by_pin_position $entries]
   }
 }

@@ -47,9 +47,13 @@ set leaf_lead_ps        30.0
 set leaf_lead_registers {lane_in_flit* stream*.u_port.lane_valid*}
 
 # Clock gates
-# Every top gate drives at most this many registers within the cluster
-# diameter, on this cell, and the tree reaches the gates in clusters of its
-# own size
+# Every top gate drives at most this many registers within this diameter,
+# on this cell, and the tree reaches the gates in clusters of its own size.
+# On the eighth pass, a stream counter gate of the register block drove 32
+# registers spread over 10.7 x 15.4 um, with 75.9 ps of clock slew at TT
+# against 60 ps; the gates of the stream register columns, 32 registers
+# over about 9 um, kept within the limit.
 set clock_gate_master       ICGx4_ASAP7_75t_L
 set clock_gate_sinks        32
+set clock_gate_diameter_um  12.0
 set clock_gate_cluster_size 8

@@ -87,3 +87,6 @@ set eco_corridor_east    25.920
 # Band along each partition's north and south edge kept free of the grid's
 # M5 straps, so that the partitions' M5 pins can leave on M5
 set pin_edge_clearance_um 1.2
+
+# Stream registers keep this clearance from the channels' M5 strap pairs
+set strap_clearance_um 0.1
