@@ -143,14 +143,25 @@ proc endpoint_slacks {path_delay corner limit_ps} {
   return $slacks
 }
 
+# The stream input registers, which the tree's balance leads, keep a margin
+# of their own.
+proc hold_margin_ps {endpoint} {
+  foreach pattern $::leaf_lead_registers {
+    if {[string match $pattern [lindex [split $endpoint /] 0]]} { return $::eco_stream_hold_margin_ps }
+  }
+  return $::eco_hold_margin_ps
+}
+
 set hold_master [[ord::get_db] findMaster $eco_hold_buffer]
 set chain_buffers 0
 for {set round 0} {$round < $eco_hold_rounds} {incr round} {
   set needed [dict create]
   foreach corner {SS FF} {
-    dict for {name found} [endpoint_slacks min $corner $eco_hold_margin_ps] {
+    dict for {name found} [endpoint_slacks min $corner [expr {max($eco_hold_margin_ps, $eco_stream_hold_margin_ps)}]] {
       lassign $found pin slack
-      set count [expr {int(ceil(($eco_hold_margin_ps - $slack) / $eco_hold_step_ps($corner)))}]
+      set margin [hold_margin_ps $name]
+      if {$slack >= $margin} continue
+      set count [expr {int(ceil(($margin - $slack) / $eco_hold_step_ps($corner)))}]
       if {![dict exists $needed $name] || [lindex [dict get $needed $name] 1] < $count} {
         dict set needed $name [list $pin $count]
       }

@@ -3,12 +3,18 @@
 # ============================================================================
 
 # Margins
-# On the eighth pass, every endpoint met hold by 10 ps at SS and FF on the
-# ECO's reading of the routed top, and the sign-off then read -5.4 ps at FF
-# on 23 stream inputs that had no chain. Hold keeps the 15.4 ps between the
-# two readings and 4.6 ps more.
+# Hold keeps the 6 ps that flat timing reads worse inside a partition and
+# 4 ps for the estimate of each new net. On the eighth pass, every endpoint
+# met hold by 10 ps at SS and FF on the ECO's reading of the routed top,
+# and the sign-off then read -5.4 ps at FF on 23 stream inputs that had no
+# chain, timed against the register nearest the mean clock arrival. The
+# stream input registers keep the 15.4 ps between the two readings and
+# 4.6 ps more. A margin of 20 ps at every endpoint took 5,540 chain buffers
+# on the first routed placement with staggered stream registers, against
+# 1,556 on the eighth pass.
 set eco_setup_margin_ps 5
-set eco_hold_margin_ps  20
+set eco_hold_margin_ps  10
+set eco_stream_hold_margin_ps 20
 set eco_buffer_percent  20
 
 # A clock leaf later than this after the median of all leaves loses delay
