@@ -677,10 +677,12 @@ inputs get hold buffers.
 
 In the top, the partitions' clock pins are taken off the tree first. Each
 clock gate of the top is then split by location into copies (ICGx4), so that
-every copy drives at most 32 registers within 40 um directly and no gate
+every copy drives at most 32 registers within 12 um directly and no gate
 needs a tree of its own. Below an unsplit gate, the tree builder's sub-tree
 put the 107 registers of a multicast FIFO entry about 90 ps behind the
-ungated leaves.
+ungated leaves. Within 40 um, as first set, a stream counter gate of the
+register block drove 32 registers over 10.7 x 15.4 um with 75.9 ps of
+clock slew at TT (eighth pass).
 
 A trunk buffer beside the clock pin drives the partitions' trunk chains and
 the head of the top's spine, because the pin's outside driver took 79 ps
@@ -735,9 +737,11 @@ a small tree of its own in the west region.
 Each partition has M1 and M2 follow-pin rails and M5 straps, with its supply
 pins on M5, and a macro grid that joins the SRAMs' M4 supply pins to M5. The
 top adds M6 and M7 straps over the whole strip and joins the partitions' M5
-pins from M6. Its M5 straps in the channels stop at least 1.2 um short of
+pins from M6. Its M5 straps in the channels stop 0.54 to 1.03 um short of
 the partitions' north and south edges, so that the partitions' M5 signal
-pins can leave on M5. The 3% static drop is shared as 1.0% inside a partition and
+pins can leave on M5, and still reach the rails of the channel's first
+row. Cut back by 1.2 um, they missed the rails of the two rows beside each
+partition, and the sign-off's static drop rose from 6.08% to 31.4%. The 3% static drop is shared as 1.0% inside a partition and
 2.0% in the top, because the drops of the levels add. The top is fed from
 the die's bumps, each rail's on a 50 um grid. A bump lands on a pad of
 16 um whose via stack reaches every M7 strap of its rail beneath it, so the

@@ -475,7 +475,9 @@ create_blockage -soft -region [list [expr {$die_right - $eco_band_width}] $die_b
 # within 1.6 um of those edges. A routing obstruction on M5 along each
 # partition's north and south edge keeps the grid's straps off; the tree
 # stage takes it away again for the signal routes. On the eighth pass's
-# placement the ECO's route then left 23 markers there in place of 201.
+# placement, 1.2 um deep, it left 23 markers there after the ECO's route in
+# place of 201, but also kept the straps off the rails of the two rows
+# beside each partition; it now ends inside the partitions' halo.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $sram_master} continue
   set box [$inst getBBox]

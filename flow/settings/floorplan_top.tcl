@@ -85,8 +85,13 @@ set eco_corridor_west    12.960
 set eco_corridor_east    25.920
 
 # Band along each partition's north and south edge kept free of the grid's
-# M5 straps, so that the partitions' M5 pins can leave on M5
-set pin_edge_clearance_um 1.2
+# M5 straps, so that the partitions' M5 pins can leave on M5. It stays
+# within the partitions' 0.54 um halo, so that the straps still reach the
+# rail at the channel's first row edge: at 1.2 um the straps missed the
+# rails of the two rows beside each partition, which were fed only from the
+# channel's ends, and the sign-off read 31.4% of static drop on VDD and
+# 28.3% on VSS (ninth pass) against 6.08% and 4.22% before.
+set pin_edge_clearance_um 0.42
 
 # Stream registers keep this clearance from the channels' M5 strap pairs
 set strap_clearance_um 0.1
