@@ -13,59 +13,56 @@ hardened levels: `are_lane` (placed four times), `are_combine` and `are_top`.
 
 ## Status
 
-The eighth pass is the first build of every level by one command,
-`make signoff -j3`, from a clean checkout of commit c08d1e4
-(runs/eighth_pass_top.rst), in 297 minutes. It rebuilt the lane and the
-combine with the same netlists and sign-off figures as their recorded builds, both
-**SIGNOFF PASS**, and the top with the same synthesized netlist and
-placement, byte for byte, as the seventh pass of the working build. Its top
-has the clock spine with a tap in each 60 um column (runs/clock_taps.rst):
-port skew now passes at every corner, and setup (+46.9 ps at SS),
-equivalence, the gate-level bench and power pass. The top reads SIGNOFF
-FAIL, open on routing, DRC, LVS, slack, electrical, clocks and IR drop,
-each in signoff/pending with its figure; the record check failed only
-because the figures were new, and a run of record with the checks that
-give the figures passes since they are recorded. Every figure below comes
-from commit c08d1e4's build unless marked. Three flow
-changes since that commit have no full build yet: the scan reorder keeps a
-chain's last flop when its scan-out load drives logic (fc4922d; the
-seventh pass, runs/seventh_pass_top.rst, failed equivalence on it, the
-eighth did not meet the case), the ECO's long-wire repair holds every
-net to a fanout of 24 (2bb074d; on the seventh pass's route the data slews
-over the limit fell from 105 and 149 pins at SS and FF to 2 and none,
-runs/eco_slew.rst), and the top's channel M5 straps stop 1.2 um short of
-the partitions' pin edges (618fd7b; on the eighth pass's placement the
-ECO's route then left 181 markers in place of 303, 23 of them at the pin
-edges in place of 201, runs/pin_edges.rst).
+The ninth pass (runs/ninth_pass_top.rst) rebuilt the top with the flow of
+commit 571104f by `make signoff -j3`, in a build folder that held the
+partitions of a clean one-command run at commit d9e2594 (stopped once
+their views stood; their netlists are identical to the eighth pass's).
+The lane and the combine read **SIGNOFF PASS** with their recorded
+figures. The top's stream registers now stand in a stagger over their
+pins (runs/stagger.rst), and its global route overflows nowhere, its
+route ends with no marker, and DRC (the 120 of 600 windows that the deck
+drew), LVS, setup, hold at every corner, port skew, clock slew and data
+slew all pass. The top read SIGNOFF FAIL: open on the static IR drop,
+and otherwise only where a pending row or a recorded figure had been
+outdated by the pass (both since updated). The drop is 31.4% (VDD) and
+28.3% (VSS), because the channels' M5 straps, cut back
+1.2 um from the partitions' edges since commit 618fd7b, reached no rail of
+the two channel rows beside each partition. Commit 3f9e5f5 keeps the cut
+within the partitions' halo so that the straps reach every row's rails;
+it has no full build yet. Beyond that, the locked limits count each SRAM
+at 8.87 mW where the requirements fix 3 mW (signoff/pending, are_top:ir).
+The same command ran every one of the project's own checks and their
+bad inputs. Every figure below comes from the ninth pass unless marked;
+runs/signoff.csv holds its recorded figures.
 
 The table gives the requirements' targets against what has been measured.
 Timing is at SS (0.63 V, 100 C) for setup and at SS, TT and FF for hold,
 with 5% OCV, 10% on the SRAM, the 28 ps setup and 10 ps hold uncertainty,
 propagated clocks and extracted parasitics, from the `signoff` runs. Top
-figures are the eighth pass's unless marked.
+figures are the ninth pass's unless marked.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 0.9375 ns | lane +26.0 ps, combine +12.6 ps, top +46.9 ps | `signoff run`, both modes |
-| Hold at SS, TT and FF | met | lane +4.3 ps, combine +4.3 ps; top -4.0 ps at SS (1 endpoint), -3.7 ps at TT (3), -5.4 ps at FF (23) | `signoff run` |
-| Port-register skew | 5% of the period (46.9 ps) | lane 22.9 ps, combine 13.1 ps; top within the limit at SS, TT and FF | `signoff run`, clocks |
-| Clock insertion and skew | plan: under 350 ps, port registers within 30 ps | 397.4 to 546.6 ps on the sixth pass; eighth pass 362.7 to 455.2 ps across all 25,096 registers at SS (mean 422.5 ps), port registers within -38.3 ps at SS and -21.0 ps at FF | `make clock-tree` (flat) |
-| Clock slew at TT | 60 ps | lane and combine within; top 75.9 ps on 24 of 4,450 clock pins (the register block's stream counters) | `signoff run`, clocks |
+| Core clock, setup at SS | 0.9375 ns | lane +26.0 ps, combine +12.6 ps, top +11.0 ps | `signoff run`, both modes |
+| Hold at SS, TT and FF | met | lane +4.3 ps, combine +4.3 ps, top +1.8 ps (SS), +6.4 ps (TT), +4.0 ps (FF) | `signoff run` |
+| Port-register skew | 5% of the period (46.9 ps) | lane 22.9 ps, combine 13.1 ps, top 35.2 ps at SS, 21.9 ps at TT, 14.7 ps at FF | `signoff run`, clocks |
+| Clock insertion and skew | plan: under 350 ps, port registers within 30 ps | 357.3 to 442.5 ps across all 25,096 registers at SS (mean 408.3 ps); port registers within -41.8 ps at SS and -20.7 ps at FF | `make clock-tree` (flat) |
+| Clock slew at TT | 60 ps | lane and combine within; top 55.0 ps | `signoff run`, clocks |
 | Throughput | 1.0 pair per cycle | 1.0000 | bench run `workload` |
 | Credit return | at most 6 cycles from the read | 1 cycle by design; 7 cycles from flit on the pins to its credit | spec 9.4, bench run `smallest` |
 | Coverage | 90% of lines and branches | 100% (545 of 545 lines, 249 of 249 branches) | `signoff --only coverage`, in CI |
-| Stream and multicast paths | 375 ps budget, plan under 250 ps | placed: stream in 134.8 ps, credit 170.8 ps, multicast out 169.2 to 173.7 ps, multicast credit 83.0 ps; routed (sixth pass): stream in 435.6 ps (behind hold chains), credit 209.3 ps, multicast out 225.2 to 258.4 ps, multicast credit 235.2 ps | `make report-are_top`, placed and `REPORT_STAGE=final PARASITICS=spef` |
+| Stream and multicast paths | 375 ps budget, plan under 250 ps | placed (sixth pass): stream in 134.8 ps, credit 170.8 ps, multicast out 169.2 to 173.7 ps, multicast credit 83.0 ps; routed: stream in 307.4 ps (behind hold chains), credit 192.4 ps, multicast out 191.8 to 221.9 ps, multicast credit 233.5 ps | `make report-are_top`, placed and `REPORT_STAGE=final PARASITICS=spef` |
 | ECO paths (R1) | about 350 ps | mcast0 369.7 ps, mcast1 358.4 ps out; credits 326.6 and 256.2 ps (global route, estimates) | runs/eco_trial.rst |
-| SLVT share | at most 35% | lane 19.9%, combine 13.7%, top 4.0%, 16.4% overall | `make slvt-share` |
+| SLVT share | at most 35% | lane 19.9%, combine 13.7%, top 3.7%, 16.2% overall | `make slvt-share` |
 | Utilization | lane 52%, combine 54% | lane 51.90%, combine 53.90% on the derived outlines (108.000 and 91.584 um wide) | `make utilization`, runs/partition_outline.rst |
 | Plain channels | at most 12 um | 2.16 um between lanes, 10.24 um east reserve; the combine's 18.576 and 18.600 um gaps hold the multicast ports | `make utilization` |
-| Static IR drop | 3% per rail; partition 1.0%, top 2.0% | own check, SRAMs at 3 mW: lane 0.422% (VDD) and 0.371% (VSS), combine 0.352% and 0.403%, top 1.603% and 1.571%; `signoff`, SRAMs at 8.87 mW: lane 0.50% and combine 0.50%, top 6.08% and 4.22% | `make ir-drop`, `signoff run` |
-| Power at SS | | lane 40.6 mW, combine 24.3 mW, whole engine 193.4 mW (sign-off's SRAM power) | `signoff run`, bench workload on the final netlist |
-| DRC, LVS, routing | clean | lane and combine pass; top 303 router markers, 108 DRC markers on 120 of 600 windows, 13 shorts in LVS | `signoff run` |
+| Static IR drop | 3% per rail; partition 1.0%, top 2.0% | own check, SRAMs at 3 mW: lane 0.422% (VDD) and 0.371% (VSS), combine 0.352% and 0.403%, top 31.1% and 27.8% (1.603% and 1.571% on the eighth pass, before the straps were cut back); `signoff`, SRAMs at 8.87 mW: lane 0.50% and combine 0.50%, top 31.4% and 28.3% (eighth pass 6.08% and 4.22%) | `make ir-drop`, `signoff run` |
+| Power at SS | | lane 40.6 mW, combine 24.3 mW, whole engine 193.6 mW (sign-off's SRAM power) | `signoff run`, bench workload on the final netlist |
+| DRC, LVS, routing | clean | lane and combine pass; top: no router marker, no DRC marker on the 120 of 600 windows that the deck drew, LVS passes | `signoff run` |
 | Routing layers | partitions to M5, top to M7 | partitions M2 to M5, top M2 to M7 | `signoff run`, routing |
-| Size | lane 21,000, combine 18,000, top 13,000 | 23,004 and 19,880 placed cells on the derived outlines; top 21,309 (with the ECO's cells, 1,556 of them hold buffers) | final layouts |
+| Size | lane 21,000, combine 18,000, top 13,000 | 23,004 and 19,880 placed cells on the derived outlines; top 22,858 (with the ECO's cells, 2,856 of them hold buffers) | final layouts |
 | Outline | strip of about 6:1 | 596.160 x 97.2 um (6.13:1) | spec 7.1 and 7.2 |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, combine PASS; top OPEN (routing, DRC, LVS, slack, electrical, clocks and IR drop, all listed) | `signoff run`, signoff/pending |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, combine PASS; top SIGNOFF FAIL, open on IR drop (listed); its other checks passed, failing only where a pending row or a recorded figure was outdated by the pass, both since updated | `signoff run`, signoff/pending |
 
 ## What is closed and what is open
 
@@ -78,53 +75,43 @@ global and detailed route, final database, GDS and hand-off views (LEF,
 Liberty per corner, netlist, SPEF, SDC) at every level, with a timing ECO
 stage on the top's routed database (flow/eco.tcl). `make signoff` rebuilds
 and signs off every level from a clean checkout in one command (about
-five hours on this machine), and repeats the recorded partition builds
-exactly. The lane and the combine are signed off on outlines derived from
-their final cell area, with their chains ordered by clock leaf, and meet
-their utilization targets. The top meets setup at SS with 46.9 ps to
-spare, and its port registers are within the skew limit at every corner,
-from a clock spine with taps for the top's register groups as the plan
-describes. The top's equivalence with the RTL, its gate-level bench runs
-and its power pass. On the final netlists the scan flush passes through all
-24 chains, the four-state reset simulation sees no unknown output, and the
-project's own IR-drop check passes at every level with each SRAM at 3 mW.
+five hours on this machine; the eighth pass), repeats the recorded
+partition builds exactly, and runs every one of the project's own checks
+with its bad input (the ninth pass). The lane and the combine are signed
+off on outlines derived from their final cell area, with their chains
+ordered by clock leaf, and meet their utilization targets. The top's
+route is clean: no router marker, no DRC marker on the windows that the
+deck drew, and LVS passes. It meets setup (+11.0 ps at SS) and hold at
+every corner, its port registers are within the skew limit at every
+corner from a clock spine with taps for the top's register groups as the
+plan describes, and its clock and data slews are within their limits. The
+top's equivalence with the RTL, its gate-level bench runs and its power
+pass. On the final netlists flat timing across the levels meets setup and
+hold in both modes at SS and FF, the scan flush passes through all 24
+chains, and the four-state reset simulation sees no unknown output.
 
 Open:
 
-- The top's route is not clean: 303 router markers after the ECO's seven
-  iterations, 108 DRC markers on 120 of the 600 windows that the deck drew,
-  and 13 LVS shorts. 201 of the markers lie within about 1.6 um of the
-  lanes' north and south pin edges, where the top's channel M5 straps stand
-  over the lanes' M5 pins (a strap pair over three of ``u_lane1``'s pins at
-  x 169.4 um; a strap end 0.1 um above a pin of ``u_lane0``). The flow now
-  cuts those straps back 1.2 um (618fd7b), which on the same placement left
-  181 markers after the ECO, 23 of them at the pin edges
-  (runs/pin_edges.rst); 114 stay at x 168 to 171 um above ``u_lane1``'s
-  stream inputs, beside the via stacks of an M5 strap pair where cells
-  fill 70% of the area (stream registers, hold chains, a clock tap).
-- Hold misses by 4.0 ps at SS on 1 endpoint and by 5.4 ps at FF on 23,
-  stream inputs behind their hold chains.
-- 64 pins at SS and 96 at FF exceed the 0.32 ns data slew (0.400 ns), the
-  scan enables of the multicast ports; the ECO's fanout limit (2bb074d)
-  removes them on the seventh pass's route but has no full build yet. Clock
-  slew at TT reaches 75.9 ps on 24 clock pins of the register block's stream
-  counters, behind clock gates of 32 registers.
-- The sign-off's IR check reads 6.08% and 4.22% against the top's 2.0%
-  share, because the locked limits add 3 mW to each SRAM model's own
-  5.87 mW where the requirements fix 3 mW a SRAM; this limit misstates the
-  requirement and is listed in signoff/pending. The own check passes.
-- Flat timing of the eighth pass meets setup in both modes and hold
-  everywhere but one endpoint at FF in the functional mode (-0.7 ps). The
-  flat clock tree reads 362.7 to 455.2 ps of insertion at SS (mean
-  422.5 ps) against the plan's 350 ps, and a stream input's valid register
-  38.3 ps ahead of the mean at SS against the plan's 30 ps (the leaf
-  balance leads the stream inputs by 30 ps for their hold).
-- `make signoff -j3` from the clean checkout ran every check but two of
-  the bad-input runs: flat timing's and the clock tree's, whose flat SPEF
-  builds raced and whose placed views needed the partitions' placement
-  views. Run alone afterwards on the same build, both failed as
-  expected; the Makefile now runs them in turn and builds those views
-  (a5919d8).
+- Static IR drop at the top: 31.4% (VDD) and 28.3% (VSS) in the sign-off
+  and 31.1% and 27.8% in the own check, against 2.0%. The channels' M5
+  straps, cut back 1.2 um from the partitions' north and south edges so
+  that the partitions' M5 pins can leave on M5 (618fd7b, runs/pin_edges.rst),
+  reached no rail of the two channel rows beside each partition, whose
+  cells were then fed only from the channels' ends. Commit 3f9e5f5 keeps
+  the cut within the partitions' 0.54 um halo, so that the straps reach
+  the rails of every row; it has no full build yet. On the eighth pass,
+  whose straps reached every row, the own check passed (1.603% and
+  1.571%) and the sign-off read 6.08% and 4.22%, because the locked limits
+  add 3 mW to each SRAM model's own 5.87 mW where the requirements fix
+  3 mW a SRAM; this limit misstates the requirement and is listed in
+  signoff/pending.
+- The flat clock tree reads 357.3 to 442.5 ps of insertion at SS (mean
+  408.3 ps) against the plan's 350 ps, and a stream input register
+  41.8 ps ahead of the mean at SS against the plan's 30 ps (20.7 ps at FF;
+  the leaf balance leads the stream input registers by 30 ps for their
+  hold).
+- The stream inputs take up to 307.4 ps on the routed top, behind their
+  hold chains, over the 250 ps that the plan keeps for the ECO.
 - The placed floorplan check holds a partition between its final target
   and 5 points under it, since the tree and its hold repair add about 3.5
   points after placement.
