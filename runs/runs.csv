@@ -76,3 +76,4 @@ eighth_pass,are_top,9_final,0.0,0.0,-5.4,2950,303,3490.5,21309,eighth_pass_top.r
 columns_off_straps,are_top,7_grt,,,-39.9,2687,not routed,,,stagger.rst
 stagger,are_top,8_route,-13.9,,-46.0,0,7077,,,stagger.rst
 ninth_pass,are_top,9_final,0.0,0.0,1.8,0,0,3632.6,22858,ninth_pass_top.rst
+tenth_pass,are_top,9_final,0.0,0.0,0.6,0,0,3635.5,22888,tenth_pass_top.rst

@@ -13,56 +13,57 @@ hardened levels: `are_lane` (placed four times), `are_combine` and `are_top`.
 
 ## Status
 
-The ninth pass (runs/ninth_pass_top.rst) rebuilt the top with the flow of
-commit 571104f by `make signoff -j3`, in a build folder that held the
-partitions of a clean one-command run at commit d9e2594 (stopped once
-their views stood; their netlists are identical to the eighth pass's).
-The lane and the combine read **SIGNOFF PASS** with their recorded
-figures. The top's stream registers now stand in a stagger over their
-pins (runs/stagger.rst), and its global route overflows nowhere, its
-route ends with no marker, and DRC (the 120 of 600 windows that the deck
-drew), LVS, setup, hold at every corner, port skew, clock slew and data
-slew all pass. The top read SIGNOFF FAIL: open on the static IR drop,
-and otherwise only where a pending row or a recorded figure had been
-outdated by the pass (both since updated). The drop is 31.4% (VDD) and
-28.3% (VSS), because the channels' M5 straps, cut back
-1.2 um from the partitions' edges since commit 618fd7b, reached no rail of
-the two channel rows beside each partition. Commit 3f9e5f5 keeps the cut
-within the partitions' halo so that the straps reach every row's rails;
-it has no full build yet. Beyond that, the locked limits count each SRAM
-at 8.87 mW where the requirements fix 3 mW (signoff/pending, are_top:ir).
-The same command ran every one of the project's own checks and their
-bad inputs. Every figure below comes from the ninth pass unless marked;
-runs/signoff.csv holds its recorded figures.
+The tenth pass (runs/tenth_pass_top.rst) is the top of commit 3f9e5f5,
+rebuilt from its floorplan by `make signoff -j3` in a build folder that
+held the partitions of a clean one-command run at commit d9e2594 (stopped
+once their views stood; their netlists are identical to the eighth
+pass's). The lane and the combine read **SIGNOFF PASS** with their
+recorded figures. The top's stream registers stand in a stagger over their
+pins (runs/stagger.rst), its global route overflows nowhere, its route
+ends with no marker, and DRC (the 120 of 600 windows that the deck drew),
+LVS, setup, hold at every corner, port skew, clock slew and data slew all
+pass. The top reads SIGNOFF FAIL, open on the static IR drop alone
+(6.09% and 4.23% against 2.0%): the locked limits count each SRAM at
+8.87 mW where the requirements fix 3 mW (signoff/pending, are_top:ir).
+Its other checks failed in that run only where a pending row or a
+recorded figure had been outdated by the ninth pass, whose commit had not
+yet reached the run's clone; a run of record then wrote the tenth pass's
+figures to runs/signoff.csv. The ninth pass (runs/ninth_pass_top.rst),
+with the channels' M5 straps cut back 1.2 um from the partitions' edges,
+had the same result but a static drop of 31.4% and 28.3%: the straps had
+missed the rails of the channel rows beside the partitions. The same
+command ran every one of the project's own checks; in the ninth pass's
+command every bad input also failed as expected. Every figure below comes
+from the tenth pass unless marked.
 
 The table gives the requirements' targets against what has been measured.
 Timing is at SS (0.63 V, 100 C) for setup and at SS, TT and FF for hold,
 with 5% OCV, 10% on the SRAM, the 28 ps setup and 10 ps hold uncertainty,
 propagated clocks and extracted parasitics, from the `signoff` runs. Top
-figures are the ninth pass's unless marked.
+figures are the tenth pass's unless marked.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 0.9375 ns | lane +26.0 ps, combine +12.6 ps, top +11.0 ps | `signoff run`, both modes |
-| Hold at SS, TT and FF | met | lane +4.3 ps, combine +4.3 ps, top +1.8 ps (SS), +6.4 ps (TT), +4.0 ps (FF) | `signoff run` |
-| Port-register skew | 5% of the period (46.9 ps) | lane 22.9 ps, combine 13.1 ps, top 35.2 ps at SS, 21.9 ps at TT, 14.7 ps at FF | `signoff run`, clocks |
-| Clock insertion and skew | plan: under 350 ps, port registers within 30 ps | 357.3 to 442.5 ps across all 25,096 registers at SS (mean 408.3 ps); port registers within -41.8 ps at SS and -20.7 ps at FF | `make clock-tree` (flat) |
+| Core clock, setup at SS | 0.9375 ns | lane +26.0 ps, combine +12.6 ps, top +17.1 ps | `signoff run`, both modes |
+| Hold at SS, TT and FF | met | lane +4.3 ps, combine +4.3 ps, top +0.6 ps (SS), +5.2 ps (TT), +2.2 ps (FF) | `signoff run` |
+| Port-register skew | 5% of the period (46.9 ps) | lane 22.9 ps, combine 13.1 ps, top 35.6 ps at SS, 22.7 ps at TT, 15.6 ps at FF | `signoff run`, clocks |
+| Clock insertion and skew | plan: under 350 ps, port registers within 30 ps | 361.8 to 449.7 ps across all 25,096 registers at SS (mean 410.5 ps); port registers within -47.4 ps at SS and -25.3 ps at FF | `make clock-tree` (flat) |
 | Clock slew at TT | 60 ps | lane and combine within; top 55.0 ps | `signoff run`, clocks |
 | Throughput | 1.0 pair per cycle | 1.0000 | bench run `workload` |
 | Credit return | at most 6 cycles from the read | 1 cycle by design; 7 cycles from flit on the pins to its credit | spec 9.4, bench run `smallest` |
 | Coverage | 90% of lines and branches | 100% (545 of 545 lines, 249 of 249 branches) | `signoff --only coverage`, in CI |
-| Stream and multicast paths | 375 ps budget, plan under 250 ps | placed (sixth pass): stream in 134.8 ps, credit 170.8 ps, multicast out 169.2 to 173.7 ps, multicast credit 83.0 ps; routed: stream in 307.4 ps (behind hold chains), credit 192.4 ps, multicast out 191.8 to 221.9 ps, multicast credit 233.5 ps | `make report-are_top`, placed and `REPORT_STAGE=final PARASITICS=spef` |
+| Stream and multicast paths | 375 ps budget, plan under 250 ps | placed (sixth pass): stream in 134.8 ps, credit 170.8 ps, multicast out 169.2 to 173.7 ps, multicast credit 83.0 ps; routed: stream in 303.7 ps (behind hold chains), credit 189.0 ps, multicast out 189.6 to 243.3 ps, multicast credit 232.8 ps | `make report-are_top`, placed and `REPORT_STAGE=final PARASITICS=spef` |
 | ECO paths (R1) | about 350 ps | mcast0 369.7 ps, mcast1 358.4 ps out; credits 326.6 and 256.2 ps (global route, estimates) | runs/eco_trial.rst |
 | SLVT share | at most 35% | lane 19.9%, combine 13.7%, top 3.7%, 16.2% overall | `make slvt-share` |
 | Utilization | lane 52%, combine 54% | lane 51.90%, combine 53.90% on the derived outlines (108.000 and 91.584 um wide) | `make utilization`, runs/partition_outline.rst |
 | Plain channels | at most 12 um | 2.16 um between lanes, 10.24 um east reserve; the combine's 18.576 and 18.600 um gaps hold the multicast ports | `make utilization` |
-| Static IR drop | 3% per rail; partition 1.0%, top 2.0% | own check, SRAMs at 3 mW: lane 0.422% (VDD) and 0.371% (VSS), combine 0.352% and 0.403%, top 31.1% and 27.8% (1.603% and 1.571% on the eighth pass, before the straps were cut back); `signoff`, SRAMs at 8.87 mW: lane 0.50% and combine 0.50%, top 31.4% and 28.3% (eighth pass 6.08% and 4.22%) | `make ir-drop`, `signoff run` |
+| Static IR drop | 3% per rail; partition 1.0%, top 2.0% | own check, SRAMs at 3 mW: lane 0.422% (VDD) and 0.371% (VSS), combine 0.352% and 0.403%, top 1.603% and 1.575% (ninth pass 31.1% and 27.8%, its straps cut back); `signoff`, SRAMs at 8.87 mW: lane 0.50% and combine 0.50%, top 6.09% and 4.23% | `make ir-drop`, `signoff run` |
 | Power at SS | | lane 40.6 mW, combine 24.3 mW, whole engine 193.6 mW (sign-off's SRAM power) | `signoff run`, bench workload on the final netlist |
 | DRC, LVS, routing | clean | lane and combine pass; top: no router marker, no DRC marker on the 120 of 600 windows that the deck drew, LVS passes | `signoff run` |
 | Routing layers | partitions to M5, top to M7 | partitions M2 to M5, top M2 to M7 | `signoff run`, routing |
-| Size | lane 21,000, combine 18,000, top 13,000 | 23,004 and 19,880 placed cells on the derived outlines; top 22,858 (with the ECO's cells, 2,856 of them hold buffers) | final layouts |
+| Size | lane 21,000, combine 18,000, top 13,000 | 23,004 and 19,880 placed cells on the derived outlines; top 22,888 (with the ECO's cells, 2,883 of them hold buffers) | final layouts |
 | Outline | strip of about 6:1 | 596.160 x 97.2 um (6.13:1) | spec 7.1 and 7.2 |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, combine PASS; top SIGNOFF FAIL, open on IR drop (listed); its other checks passed, failing only where a pending row or a recorded figure was outdated by the pass, both since updated | `signoff run`, signoff/pending |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, combine PASS; top SIGNOFF FAIL, open on IR drop alone (listed: a limit that misstates the requirement) | `signoff run`, signoff/pending |
 
 ## What is closed and what is open
 
@@ -81,36 +82,31 @@ with its bad input (the ninth pass). The lane and the combine are signed
 off on outlines derived from their final cell area, with their chains
 ordered by clock leaf, and meet their utilization targets. The top's
 route is clean: no router marker, no DRC marker on the windows that the
-deck drew, and LVS passes. It meets setup (+11.0 ps at SS) and hold at
+deck drew, and LVS passes. It meets setup (+17.1 ps at SS) and hold at
 every corner, its port registers are within the skew limit at every
 corner from a clock spine with taps for the top's register groups as the
 plan describes, and its clock and data slews are within their limits. The
 top's equivalence with the RTL, its gate-level bench runs and its power
 pass. On the final netlists flat timing across the levels meets setup and
 hold in both modes at SS and FF, the scan flush passes through all 24
-chains, and the four-state reset simulation sees no unknown output.
+chains, the four-state reset simulation sees no unknown output, and the
+project's own IR-drop check passes at every level with each SRAM at 3 mW.
 
 Open:
 
-- Static IR drop at the top: 31.4% (VDD) and 28.3% (VSS) in the sign-off
-  and 31.1% and 27.8% in the own check, against 2.0%. The channels' M5
-  straps, cut back 1.2 um from the partitions' north and south edges so
-  that the partitions' M5 pins can leave on M5 (618fd7b, runs/pin_edges.rst),
-  reached no rail of the two channel rows beside each partition, whose
-  cells were then fed only from the channels' ends. Commit 3f9e5f5 keeps
-  the cut within the partitions' 0.54 um halo, so that the straps reach
-  the rails of every row; it has no full build yet. On the eighth pass,
-  whose straps reached every row, the own check passed (1.603% and
-  1.571%) and the sign-off read 6.08% and 4.22%, because the locked limits
-  add 3 mW to each SRAM model's own 5.87 mW where the requirements fix
-  3 mW a SRAM; this limit misstates the requirement and is listed in
-  signoff/pending.
-- The flat clock tree reads 357.3 to 442.5 ps of insertion at SS (mean
-  408.3 ps) against the plan's 350 ps, and a stream input register
-  41.8 ps ahead of the mean at SS against the plan's 30 ps (20.7 ps at FF;
+- Static IR drop at the top: the sign-off reads 6.09% (VDD) and 4.23%
+  (VSS) against 2.0%, worst at the centre of ``u_lane3``, because the
+  locked limits add 3 mW to each SRAM model's own 5.87 mW where the
+  requirements fix 3 mW a SRAM; this limit misstates the requirement and
+  is listed in signoff/pending.
+  The project's own check, with every SRAM at 3 mW, passes at every level
+  (top 1.603% and 1.575%).
+- The flat clock tree reads 361.8 to 449.7 ps of insertion at SS (mean
+  410.5 ps) against the plan's 350 ps, and a stream input register
+  47.4 ps ahead of the mean at SS against the plan's 30 ps (25.3 ps at FF;
   the leaf balance leads the stream input registers by 30 ps for their
   hold).
-- The stream inputs take up to 307.4 ps on the routed top, behind their
+- The stream inputs take up to 303.7 ps on the routed top, behind their
   hold chains, over the 250 ps that the plan keeps for the ECO.
 - The placed floorplan check holds a partition between its final target
   and 5 points under it, since the tree and its hold repair add about 3.5
