@@ -82,4 +82,7 @@ The flat clock tree reads 361.8 to 449.7 ps of insertion at SS (mean
 stands 47.4 ps ahead of the mean at SS (plan 30 ps) and 25.3 ps at FF.
 SRAM clock pins lead the registers by 33.9 ps at SS. The own static drop
 passes at every level: lane 0.422% and 0.371%, combine 0.352% and 0.403%,
-top 1.603% and 1.575%, with each SRAM at 3 mW.
+top 1.603% and 1.575%, with each SRAM at 3 mW. Every bad input failed as
+expected inside the command: the reset and scan simulations, flat timing,
+utilization, SLVT share, the clock tree and the static drop. The command
+took 192 minutes from the top's floorplan to the last bad input.

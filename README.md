@@ -32,9 +32,9 @@ figures to runs/signoff.csv. The ninth pass (runs/ninth_pass_top.rst),
 with the channels' M5 straps cut back 1.2 um from the partitions' edges,
 had the same result but a static drop of 31.4% and 28.3%: the straps had
 missed the rails of the channel rows beside the partitions. The same
-command ran every one of the project's own checks; in the ninth pass's
-command every bad input also failed as expected. Every figure below comes
-from the tenth pass unless marked.
+command ran every one of the project's own checks, and every bad input
+failed as expected, flat timing's and the clock tree's among them. Every
+figure below comes from the tenth pass unless marked.
 
 The table gives the requirements' targets against what has been measured.
 Timing is at SS (0.63 V, 100 C) for setup and at SS, TT and FF for hold,
