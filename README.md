@@ -105,7 +105,8 @@ Open:
   410.5 ps) against the plan's 350 ps, and a stream input register
   47.4 ps ahead of the mean at SS against the plan's 30 ps (25.3 ps at FF;
   the leaf balance leads the stream input registers by 30 ps for their
-  hold).
+  hold). The SRAM clock pins lead the register mean by 33.9 ps at SS,
+  against the plan's about 50 ps.
 - The stream inputs take up to 303.7 ps on the routed top, behind their
   hold chains, over the 250 ps that the plan keeps for the ECO.
 - The placed floorplan check holds a partition between its final target
