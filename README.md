@@ -78,7 +78,7 @@ stage on the top's routed database (flow/eco.tcl). `make signoff` rebuilds
 and signs off every level from a clean checkout in one command (about
 five hours on this machine; the eighth pass), repeats the recorded
 partition builds exactly, and runs every one of the project's own checks
-with its bad input (the ninth pass). The lane and the combine are signed
+with its bad input (the ninth and tenth passes). The lane and the combine are signed
 off on outlines derived from their final cell area, with their chains
 ordered by clock leaf, and meet their utilization targets. The top's
 route is clean: no router marker, no DRC marker on the windows that the
