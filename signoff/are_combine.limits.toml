@@ -7,8 +7,8 @@ kit  = "asap7"
 cells = 36000
 
 [limits]
-# 3% static drop per rail, shared with the top (2.0%)
-ir_drop_pct = 1.0
+# 3% static drop per rail, shared with the top (2.25%)
+ir_drop_pct = 0.75
 
 [routing]
 top_layer        = "M5"
@@ -16,7 +16,10 @@ top_supply_layer = "M5"
 
 [power]
 corner = "SS"
-macro_mw.fakeregfile_128x64 = 3.0
+# Every SRAM draws 3 mW for the static drop. The SRAM model's Liberty
+# already gives 5.87 mW at 1.0667 GHz with both clocks running every cycle
+# (5.38 pJ a cycle and 0.13 mW leakage), and this figure is added to it.
+macro_mw.fakeregfile_128x64 = -2.87
 
 [[timing.clock]]
 name      = "core_clk"
@@ -31,3 +34,8 @@ period_ns = 10.0
 [[timing.clock]]
 name           = "*"
 uncertainty_ns = [0.010, 0.028]
+
+# Outline at RTL freeze, from the utilization target (91.584 x 77.760 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 7121.6

@@ -7,8 +7,8 @@ kit  = "asap7"
 cells = 26000
 
 [limits]
-# 3% static drop per rail, shared with the partitions (1.0%)
-ir_drop_pct = 2.0
+# 3% static drop per rail, shared with the partitions (0.75%)
+ir_drop_pct = 2.25
 
 [routing]
 top_layer        = "M7"
@@ -65,3 +65,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_pairs_per_cycle"
 min    = 1.0
+
+# Outline at RTL freeze (596.160 x 97.200 um), for every revision
+[[goal]]
+figure = "die_area_um2"
+max    = 57946.8
