@@ -133,25 +133,17 @@ proc by_pin_position {entries} {
 }
 
 # Multicast ports
-# Each port stands in the combine's side gap that faces its pins, in the
-# half of the gap on its pins' edge, as a datapath of one row per output
-# register: the register and the four FIFO entries that feed it through the
-# read multiplexer. Rows run from the strip's middle towards the pins' edge,
-# in the order of the pins. The floorplan holds these registers FIRM, and
-# global placement builds the multiplexers and counters around them.
+# Each port stands in the half of a combine side gap that the settings give
+# it, as a datapath of one row per output register: the register and the
+# four FIFO entries that feed it through the read multiplexer. Rows follow
+# one another in the order of the pins, in the direction that the settings
+# give. The floorplan holds these registers FIRM, and global placement
+# builds the multiplexers and counters around them.
 proc place_in_rows {name box row_cells outward} {
-  set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign [lmap value $box {expr {round($value * $dbu)}}] left bottom right top
-  set rows {}
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    if {[$row_box yMin] >= $bottom && [$row_box yMax] <= $top &&
-        [$row_box xMin] <= $left && [$row_box xMax] >= $right} {
-      lappend rows [list [$row_box yMin] $row]
-    }
-  }
-  set rows [lsort -integer -index 0 [expr {$outward eq "north" ? "-increasing" : "-decreasing"}] $rows]
+  set rows [box_rows $name $box]
+  if {$outward ne "north"} { set rows [lreverse $rows] }
   if {[llength $rows] < [llength $row_cells]} { error "$name needs [llength $row_cells] rows, its box has [llength $rows]" }
   foreach cells $row_cells entry [lrange $rows 0 [expr {[llength $row_cells] - 1}]] {
     lassign $entry row_y row
@@ -182,7 +174,7 @@ foreach entry $partition_row {
   if {[$box xMin] > [$combine_box xMax] && ![info exists gap_right]} { set gap_right [expr {[$box xMin] / double($dbu) - $halo_x}] }
 }
 for {set port 0} {$port < 4} {incr port} {
-  lassign $mcast_box($port) edge side
+  lassign $mcast_box($port) side half outward
   set entries {}
   foreach bterm [$block getBTerms] {
     if {![string match "mcast${port}_*" [$bterm getName]]} continue
@@ -224,7 +216,7 @@ for {set port 0} {$port < 4} {incr port} {
   } else {
     set span [list [expr {$combine_right + $halo_x + $site}] [expr {$gap_right - $site}]]
   }
-  set rise [expr {$edge eq "north" ? [list $row_middle [lindex $channel(north) 1]] : [list [lindex $channel(south) 0] $row_middle]}]
+  set rise [expr {$half eq "north" ? [list $row_middle [lindex $channel(north) 1]] : [list [lindex $channel(south) 0] $row_middle]}]
 
   # The port's other registers and clock gates (pointers, counters, tag,
   # limit and status copies) follow in rows of their own. Left to placement,
@@ -259,7 +251,7 @@ for {set port 0} {$port < 4} {incr port} {
     incr used $cell_width
   }
   if {[llength $row]} { lappend row_cells $row }
-  place_in_rows mcast$port [list [lindex $span 0] [lindex $rise 0] [lindex $span 1] [lindex $rise 1]] $row_cells $edge
+  place_in_rows mcast$port [list [lindex $span 0] [lindex $rise 0] [lindex $span 1] [lindex $rise 1]] $row_cells $outward
 }
 
 # Stream registers
@@ -310,22 +302,12 @@ proc place_free {x0 y x1} {
   return 1
 }
 proc place_staggered {name box cells} {
-  set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign $box x0 y0 x1 y1
   set left  [expr {round($x0 * $dbu)}]
   set right [expr {round($x1 * $dbu)}]
-  set rows {}
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    if {[$row_box yMin] >= round($y0 * $dbu) && [$row_box yMax] <= round($y1 * $dbu) &&
-        [$row_box xMin] <= $left && [$row_box xMax] >= $right} {
-      lappend rows [list [$row_box yMin] $row]
-    }
-  }
-  set rows [lsort -integer -index 0 $rows]
+  set rows [box_rows $name $box]
   set row_count [llength $rows]
-  if {$row_count == 0} { error "no row spans the box of $name" }
   set widest [tcl::mathfunc::max {*}[lmap inst $cells {[$inst getMaster] getWidth}]]
   set step [expr {($right - $left - $widest) / double(max(1, [llength $cells] - 1))}]
   set index 0

@@ -246,10 +246,8 @@ proc port_registers {net direction} {
 }
 
 # Pre-placed cells
-# The cells are set in the rows inside a box, in columns from west to east
-# in the order given, and held FIRM so that global placement builds the rest
-# around them. Legalization later resolves any overlap with a tap.
-proc place_in_box {name box cells} {
+# Rows that span a box, from the south, as {y row}
+proc box_rows {name box} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign $box x0 y0 x1 y1
@@ -263,9 +261,20 @@ proc place_in_box {name box cells} {
       lappend rows [list [$row_box yMin] $row]
     }
   }
-  set rows [lsort -integer -index 0 $rows]
+  if {![llength $rows]} { error "no row spans the box of $name" }
+  return [lsort -integer -index 0 $rows]
+}
+
+# The cells are set in the rows inside a box, in columns from west to east
+# in the order given, and held FIRM so that global placement builds the rest
+# around them. Legalization later resolves any overlap with a tap.
+proc place_in_box {name box cells} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign $box x0 y0 x1 y1
+  set left  [expr {round($x0 * $dbu)}]
+  set right [expr {round($x1 * $dbu)}]
+  set rows [box_rows $name $box]
   set row_count [llength $rows]
-  if {$row_count == 0} { error "no row spans the box of $name" }
   set columns [expr {([llength $cells] + $row_count - 1) / $row_count}]
   set pitch [expr {($right - $left) / double($columns)}]
   set index 0

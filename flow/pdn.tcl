@@ -75,9 +75,9 @@ if {$level eq "are_top"} {
 
   # ECO reserve
   # Signal routing is kept off M6 and M7 across the east band and off an M6
-  # corridor that joins it from the combine, narrower west of the mcast1
-  # pins. These obstructions are drawn after the grid because pdngen leaves
-  # out every strap under one, even with -except_pg; the routers keep to them.
+  # corridor at mid-height that joins it from the combine's east edge. These
+  # obstructions are drawn after the grid because pdngen leaves out every
+  # strap under one, even with -except_pg; the routers keep to them.
   set block [ord::get_db_block]
   set dbu   [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
   set die   [$block getDieArea]
@@ -90,18 +90,9 @@ if {$level eq "are_top"} {
   }
 
   set combine_right [expr {[[[$block findInst u_combine] getBBox] xMax] / $dbu}]
-  set mcast1_east 0.0
-  foreach bterm [$block getBTerms] {
-    if {[string match mcast1_* [$bterm getName]]} {
-      set mcast1_east [expr {max($mcast1_east, [[$bterm getBBox] xMax] / $dbu)}]
-    }
-  }
   set middle [expr {($die_bottom + $die_top) / 2.0}]
-  foreach {left right height} [list $combine_right $mcast1_east $eco_corridor_west \
-                                    $mcast1_east $band_left $eco_corridor_east] {
-    create_obstruction -layer $eco_corridor_layer -except_pg -region [list $left \
-      [expr {$middle - $height / 2.0}] $right [expr {$middle + $height / 2.0}]]
-  }
+  create_obstruction -layer $eco_corridor_layer -except_pg -region [list $combine_right \
+    [expr {$middle - $eco_corridor_height / 2.0}] $band_left [expr {$middle + $eco_corridor_height / 2.0}]]
 }
 
 # Every supply pin must reach the grid; cells are not placed yet.

@@ -50,14 +50,20 @@ set register_pin_span     {46.0 84.0}
 set scan_pin_span         {4.0 40.0}
 
 # Multicast ports
-# Each port stands in the combine's side gap that faces its pins, in the
-# half of the gap on its pins' edge: west for 0 and 2, east for 1 and 3.
-# Its output registers stay there when the ECO moves a pin up to about
-# 400 um.
-set mcast_box(0)      {north west}
-set mcast_box(1)      {north east}
-set mcast_box(2)      {south west}
-set mcast_box(3)      {south east}
+# Each port stands in one half of a combine side gap, given as its gap, its
+# half and the direction in which its rows follow one another. Ports 0 and 1,
+# which the ECO moves to the east edge, stand east of the combine, port 0 in
+# the north half and port 1 in the south half, as the ECO sets mcast0's pins
+# north of mcast1's; the rows of both run from south to north in the order of
+# those pins. West of the combine, port 0 would stand at least 339 um from
+# the east edge, about 393 ps on a buffered route against about 390 ps left
+# by the ECO's budget. Ports 2 and 3, whose pins stay on the south edge, take
+# the west gap: port 3, whose pins lie about 170 um east of it, its south
+# half, port 2 its north half, each from the strip's middle outwards.
+set mcast_box(0)      {east north north}
+set mcast_box(1)      {east south north}
+set mcast_box(2)      {west north north}
+set mcast_box(3)      {west south south}
 
 # Stream registers stand in the channel over the lane pins that they feed.
 set stream_box_margin 6.0
@@ -72,17 +78,14 @@ set west_region_ports {reg_*}
 
 # ECO reserve
 # The east band stays free of cells, and M6 and M7 across it are kept from
-# signal routing. An M6 corridor at mid-height joins it from the combine for
-# the 260 nets of the two moved multicast ports. West of the mcast1 pins,
-# mcast1's own 130 nets take the tracks of their base wires, which the ECO
-# removes, so the corridor holds 130 tracks there and 260 east of them. With
-# about 55 free M6 tracks in each 4.32 um strap pitch, three pitches give
-# 165 tracks and six give 330.
+# signal routing. An M6 corridor at mid-height joins it from the combine's
+# east edge for the 260 nets of the two moved multicast ports, whose
+# registers both stand in the combine's east gap. With about 55 free M6
+# tracks in each 4.32 um strap pitch, six pitches give 330 tracks.
 set eco_band_width       10.0
 set eco_band_layers      {M6 M7}
 set eco_corridor_layer   M6
-set eco_corridor_west    12.960
-set eco_corridor_east    25.920
+set eco_corridor_height  25.920
 
 # Band along each partition's north and south edge kept free of the grid's
 # M5 straps, so that the partitions' M5 pins can leave on M5. It stays
