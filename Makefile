@@ -59,10 +59,19 @@ ci: ci-function ci-place ci-early ci-floorplan
 $(foreach p,$(FLOW_PARTITIONS),signoff-$(p)): signoff-%: views-%
 	@mkdir -p build/signoff
 	@signoff run -j 3 signoff/$*.toml > build/signoff/$*.log 2>&1; echo $$? > build/signoff/$*.status
+	@$(MAKE) --no-print-directory power-table-$*
 
+# The top's sign-off does not start on feed points that its database no
+# longer gives, nor on partition loads that their workload no longer gives.
 signoff-are_top: views-are_top $(foreach p,$(FLOW_PARTITIONS),signoff-$(p))
-	@signoff run -j $(SIGNOFF_JOBS) signoff/are_top.toml > build/signoff/are_top.log 2>&1; \
-	  echo $$? > build/signoff/are_top.status
+	@if $(MAKE) --no-print-directory bump-sources-current partition-power-current \
+	    > build/signoff/top_inputs.log 2>&1; then \
+	  signoff run -j $(SIGNOFF_JOBS) signoff/are_top.toml > build/signoff/are_top.log 2>&1; \
+	  echo $$? > build/signoff/are_top.status; \
+	else \
+	  grep -h -A8 '^FAIL ' build/signoff/top_inputs.log | tee build/signoff/are_top.log; \
+	  echo 1 > build/signoff/are_top.status; \
+	fi
 
 signoff-levels: signoff-are_top
 	@status=0; \

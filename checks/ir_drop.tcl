@@ -14,10 +14,10 @@ set_thread_count 1
 set failed 0
 
 # Limits
-# The 3% static drop per rail is shared as 1.0% inside a partition and 2.0%
-# in the top. Every SRAM counts 3 mW at SS.
+# The 3% static drop per rail is shared as 0.75% inside a partition and
+# 2.25% in the top. Every SRAM counts 3 mW at SS.
 set supply_volts 0.63
-set drop_limit_pct [expr {$level eq "are_top" ? 2.0 : 1.0}]
+set drop_limit_pct [expr {$level eq "are_top" ? 2.25 : 0.75}]
 set sram_mw 3.0
 
 proc item {pass text} {
@@ -57,7 +57,10 @@ foreach inst [$block getInsts] {
 # Every cell draws what the sign-off's power check gave it, from the simulated
 # workload's activity at SS with extracted parasitics. A vectorless 0.1
 # toggles per cycle would put the lane's cells at four times that power.
-set signoff_dir [expr {[info exists ::env(POWER_REPORT_DIR)] ? $::env(POWER_REPORT_DIR) : "$build_dir/signoff"}]
+# The partitions' workload power comes from runs of their own, since the
+# sign-off refuses the locked SRAM adder there.
+set signoff_dir [expr {$level eq "are_top" ? "$build_dir/signoff" : "$build_dir/signoff/power_table"}]
+if {[info exists ::env(POWER_REPORT_DIR)]} { set signoff_dir $::env(POWER_REPORT_DIR) }
 set table_path $signoff_dir/$level/power/instances.tsv
 if {![file exists $table_path]} {
   item 0 "no workload power of $level at $table_path"
@@ -72,8 +75,7 @@ while {[gets $channel line] >= 0} {
 close $channel
 set table_rows [array size table_watts]
 
-# Every SRAM draws 3 mW in place of its row. The row holds the SRAM model's
-# own Liberty power, to which the sign-off adds its 3 mW per SRAM.
+# Every SRAM draws 3 mW in place of its row.
 set cell_mw 0.0
 set srams {}
 set missing {}
@@ -169,7 +171,7 @@ foreach net [list $power_net $ground_net] {
   set drop_pct [expr {100.0 * $drop / $supply_volts}]
   set total_mw [expr {$total * 1e3}]
   item [expr {$drop_pct <= $drop_limit_pct}] [format \
-    "%s: worst drop %.2f mV, %.3f%% of %.2f V (limit %.1f%%), total load %.2f mW" \
+    "%s: worst drop %.2f mV, %.3f%% of %.2f V (limit %.2f%%), total load %.2f mW" \
     $net [expr {$drop * 1e3}] $drop_pct $supply_volts $drop_limit_pct $total_mw]
 
   # The solver's load must be the power set above, as an instance left

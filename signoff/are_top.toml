@@ -1,4 +1,5 @@
-include = ["signoff/are_top.limits.toml", "signoff/are_top_base.limits.toml", "signoff/are_top.power.toml"]
+include = ["signoff/are_top.limits.toml", "signoff/are_top_base.limits.toml", "signoff/are_top.power.toml",
+           "signoff/are_top.partition_power.toml"]
 design  = "designs/are_top.json"
 
 # ----------------------------------------------------------------------------
