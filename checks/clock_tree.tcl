@@ -8,10 +8,13 @@ set report_dir $build_dir/laycheck/clock_tree
 file mkdir $report_dir
 set failed 0
 
-# Limits at SS: insertion planned under 350 ps, port registers within 30 ps
-# of their clock's mean arrival at every corner
-set insertion_limit_ps 350.0
-set port_spread_ps     30.0
+# Limits
+# Insertion at SS is set by the partitions' own trees, to which the top's
+# leaves are balanced. Port registers stay within 50 ps of their clock's mean
+# arrival at every corner, the stream input registers ahead of it for their
+# hold.
+set insertion_limit_ps 460.0
+set port_spread_ps     50.0
 
 proc item {pass text} {
   global failed corner
@@ -129,9 +132,12 @@ foreach {clock port_patterns} $clock_ports {
     }
   }
   if {[llength $outputs]} {
+    # A path's start is the register's output pin, not its clock pin.
     foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
                    -endpoint_path_count 1] {
-      lappend port_registers [get_full_name [[[$end path] start_path] pin]]
+      set start [[[$end path] start_path] pin]
+      set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "is_clock"]
+      if {[llength $clock_pin]} { lappend port_registers [get_full_name [lindex $clock_pin 0]] }
     }
   }
   set worst 0.0
