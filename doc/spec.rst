@@ -571,14 +571,41 @@ final layout. A channel without cells is at most 12 um wide at every level.
 
 Lane *k* takes the streams of tiles 2\ *k* and 2\ *k*\ +1 on both edges, so
 no stream runs more than about one lane width lengthwise. The top's stream
-input registers sit within about 40 um of the lane pins they feed. Each
-multicast port stands in the half of a side gap that faces its pins, west
-of the combine for ports 0 and 2 and east of it for 1 and 3, so that a
-multicast pin can move anywhere within about 400 um of its registers without
-moving one. The floorplan sets each port as a datapath of one row per
+input registers sit within about 40 um of the lane pins they feed.
+
+The multicast ports stand in the combine's side gaps, one port in each half
+of a gap. Ports 0 and 1, whose pins the ECO moves to the east edge, take the
+east gap, port 0 its north half and port 1 its south half, because the ECO
+sets the ``mcast0`` pins north of the ``mcast1`` pins. In the west gap
+port 0 would stand at least 339 um from the east edge. At the 0.99 ps/um of
+a buffered route in the first ECO trial, that is about 393 ps from the
+register's clock pin, against about 390 ps that the ECO's budget leaves
+(section 9.2). From the east gap both moved ports reach the east edge within
+about 246 um. Ports 2 and 3 keep their pins on the south edge and take the
+west gap, port 3, whose pins lie about 170 um east of it, in the south half
+and port 2 in the north half. The base's own multicast paths then reach up
+to about 240 um. The floorplan sets each port as a datapath of one row per
 output register, with the four FIFO entries that feed it through the read
-multiplexer, from the strip's middle towards the pins' edge in pin order.
-Placement builds the multiplexers and counters around these registers.
+multiplexer, in pin order. Rows of ports 0 and 1 run from south to north in
+the order of their east-edge pins in the ECO, and those of ports 2 and 3 run
+from the strip's middle outwards. Placement builds the multiplexers and
+counters around these registers. The table gives the results at the global
+route of the top built on this floorplan and of the ECO trial on it (run
+record *ECO Budgets on the Base and the East Gap*). Output delays run from
+the register's output pin.
+
+=================================  ==============  ==========
+Path                               Delay (ps)      Budget
+=================================  ==============  ==========
+Base, multicast outputs            204.5 to 264.0  375 ps
+Base, stream inputs                211.1           375 ps
+ECO trial, moved outputs           248.5, 277.1    300 ps
+ECO trial, moved credit inputs     181.1, 214.6    300 ps
+=================================  ==============  ==========
+
+An M6 corridor, 25.92 um high at mid-strip, runs from the combine's east
+edge to the east reserve and is kept free of the base's signal routes, so
+that the 260 moved nets find about 330 tracks over the two east lanes.
 
 The floorplan sets each lane input's 66 stream registers, with their clock
 gates, over the lane pins they feed, in pin order and in a stagger: each
@@ -659,8 +686,38 @@ Top nets cross the partitions on M6 and M7, which no partition uses.
 8. Clock and Power
 ==================
 
-``core_clk`` enters at the middle of the south edge. The plan is under 350 ps
-of insertion at SS and port-register arrivals within 30 ps of the mean.
+``core_clk`` enters at the middle of the south edge. Its insertion at SS is
+at most 460 ps, and every port register arrives within 50 ps of the clock's
+mean arrival at every corner. The table gives the tree of the tenth pass,
+measured flat across all 25,096 registers (``make clock-tree``).
+
+==============================  ===============  ===============
+Figure                          SS               FF
+==============================  ===============  ===============
+Insertion                       361.8 to 449.7   209.0 to 286.2
+Mean arrival                    410.5            250.6
+Worst port register             -47.4            -25.3
+SRAM clock pins, ahead of mean  33.9             19.3
+==============================  ===============  ===============
+
+The first plan was under 350 ps and within 30 ps. A partition's registers
+arrive at its clock pin's arrival plus its own insertion (177.2 ps in a lane
+and 172.5 ps in the combine at SS, behind trunks of 220 to 250 ps), and the
+top's leaves are balanced to them, so the top's insertion
+follows the hardened partitions' trees, which the ECO keeps. OCV takes 5%
+of the part of a clock path that launch and capture do not share. Between
+registers that is the branch below the spine or a trunk. For a port path it
+is the whole path against the mean, 22.5 ps at 450 ps, 5 ps more than at
+350 ps. With this tree the sign-off meets setup at SS by 17.1 ps, and the
+routed base keeps at least 55.2 ps at the ECO's 470 ps budgets
+(section 9.2).
+
+The stream input registers lead the mean by design, for their hold against
+inputs whose minimum delay is 0. Routed, the earliest arrives 47.4 ps ahead
+at SS, 17.4 ps more than the balance's 30 ps. Each picosecond of lead costs
+one of setup at the input budget, and the stream inputs keep 55.2 ps at
+470 ps, so the ECO has no cause to move them. Other port registers lie
+within the same 50 ps.
 
 A partition's tree is built by the tree builder from its clock pin. Its SRAM
 clock pins are taken off the tree first, so that the builder does not give
@@ -671,9 +728,11 @@ nearest the registers' mean less 50 ps. The buffer keeps the SRAM pins' load
 off the register tree: hung directly on a tree net, the four pins of an SRAM
 column made every register branch below that net arrive 60 to 130 ps late,
 which failed port skew and three clock slews and missed hold on 18 combine
-input paths. This lead adds about 50 ps to the SRAM read path and covers most
-of the SRAM's 50 ps input hold. At FF the lead shrinks to about half, so SRAM
-inputs get hold buffers.
+input paths. The buffer is chosen on placement estimates, and once routed
+the lead is 33.9 ps at SS and 19.3 ps at FF. It adds that much to the SRAM
+read path and takes as much off the SRAM's 50 ps input hold, so a path into
+an SRAM needs 16 ps of its own at SS and 31 ps at FF, which the partitions'
+hold repair gives: both partitions meet hold at every corner.
 
 In the top, the partitions' clock pins are taken off the tree first. Each
 clock gate of the top is then split by location into copies (ICGx4), so that
@@ -741,16 +800,29 @@ pins from M6. Its M5 straps in the channels stop 0.54 to 1.03 um short of
 the partitions' north and south edges, so that the partitions' M5 signal
 pins can leave on M5, and still reach the rails of the channel's first
 row. Cut back by 1.2 um, they missed the rails of the two rows beside each
-partition, and the sign-off's static drop rose from 6.08% to 31.4%. The 3% static drop is shared as 1.0% inside a partition and
-2.0% in the top, because the drops of the levels add. The top is fed from
-the die's bumps, each rail's on a 50 um grid. A bump lands on a pad of
-16 um whose via stack reaches every M7 strap of its rail beneath it, so the
-analysis feeds each of those straps at the bump's height. The project's
-own analysis gives every cell the power of the sign-off's workload at SS
-and every SRAM 3 mW, and loads each partition's supply pins in the top with
-that partition's total. The sign-off's own analysis counts each SRAM at its
-model's Liberty power (5.87 mW) plus 3 mW, 8.87 mW in all, so its drops are
-higher than this budget assumes.
+partition, and the sign-off's static drop rose from 6.08% to 31.4%.
+
+The 3% static drop is shared as 0.75% inside a partition and 2.25% in the
+top, because the drops of the levels add and the top's grid carries the
+whole strip's current. The partitions measured at most 0.50% even with
+8.87 mW a SRAM. The top is fed from the die's bumps, each rail's on a 50 um
+grid centred on the core. A bump lands on a pad of 16 um whose via stack
+reaches every M7 strap of its rail beneath it, so the analysis feeds each
+of those straps at the bump's height. The feed points are written from the
+top's database, and the sign-off of the top does not start when the
+committed table differs from them: a table of the 551.664 um die had left
+the east end of the strip without bumps.
+
+Every SRAM draws 3 mW in the power and drop analyses. Its model's Liberty
+power is 5.87 mW at 1.0667 GHz (5.38 pJ a cycle and 0.13 mW of leakage)
+with both its clocks running every cycle, and the SRAM clocks are never
+gated: each SRAM clock pin hangs on the ungated tree through its own
+buffer. The analyses give every other cell the power of the sign-off's
+workload at SS, and the top loads each partition's supply pins with that
+partition's total (lane 17.11 mW, combine 12.55 mW, 87.87 mW for the
+whole engine). On the tenth pass's layout the top's drop is then 1.60% on
+VDD and 1.58% on VSS (run record *Static Drop of the Top: Feed Points and
+SRAMs*).
 
 9. Timing Budgets
 =================
@@ -770,25 +842,29 @@ of setup and hold.
 Port delays count from the mean clock arrival at the level's registers,
 because the die's tree delivers the tiles' registers at that same arrival.
 Clock insertion therefore cancels, and what remains is the skew of a port
-register from the mean (at most 30 ps) and OCV on the part of the clock path
-that the port register does not share with the mean. The table derives the
-time left for a pin-to-register or register-to-pin path.
+register from the mean (at most 50 ps, section 8) and OCV on the port
+register's clock path (5% of at most 460 ps). The table derives the time
+left for a pin-to-register path and for a register-to-pin path from the
+register's output pin.
 
-===========================  ==========  ==========
-Item (ps)                    Base        ECO
-===========================  ==========  ==========
-Period                       937.5       937.5
-Outside budget               -375        -470
-Setup uncertainty            -28         -28
-Port register skew           -30         -30
-OCV, setup and clock-to-out  -60         -60
-Left for the path            about 445   about 350
-===========================  ==========  ==========
+==============================  ==========  ==========  ==========  ==========
+Item (ps)                       Base in     Base out    ECO in      ECO out
+==============================  ==========  ==========  ==========  ==========
+Period                          937.5       937.5       937.5       937.5
+Outside budget                  -375        -375        -470        -470
+Setup uncertainty               -28         -28         -28         -28
+Port register skew              -50         -50         -50         -50
+OCV on the register's clock     -23         -23         -23         -23
+Setup or clock-to-output        -15         -60         -15         -60
+Left for the path               about 445   about 400   about 350   about 305
+==============================  ==========  ==========  ==========  ==========
 
-The base layout keeps every port path under 250 ps at SS, so that the ECO
-budgets hold without change on every port that does not move, and the moved
-multicast paths, of up to about 400 um, are held to 300 ps. The register port
-has 2.25 ns each way (45% of 5 ns).
+On the routed base every port group meets the ECO's 470 ps budgets where its
+pins stay, by at least 55.2 ps at SS (a stream input of 303.7 ps, tenth
+pass, run record *ECO Budgets on the Base and the East Gap*), so the ECO
+changes no port path but the moved ones. The moved multicast paths, of up
+to about 250 um from the combine's east gap, are held to 300 ps after
+clock-to-output. The register port has 2.25 ns each way (45% of 5 ns).
 
 9.3 Partition ports
 -------------------
