@@ -22,8 +22,8 @@ are_top_clock_SS.tcl      Mean clock insertion of the registers at each corner
 (and _FF, _TT)
 are_top.v                 Netlist, without fill, decap and taps
 are_top.spef              Extracted parasitics (ASAP7 has one RC set)
-are_top.func.sdc,         Constraints of the functional and shift modes
-are_top.shift.sdc
+are_top.func.sdc,         Constraints of the functional and shift modes,
+are_top.shift.sdc         resolved on the final layout, with no file sourced
 ========================  =====================================================
 
 2. Clock Entry
@@ -97,7 +97,10 @@ at the engine's registers, with 375 ps of the period left outside for the
 tile's register and wire, and with no minimum delay outside. The engine
 therefore holds its inputs and outputs for the whole hold window itself, and
 a tile's link register may launch and capture at that mean arrival with no
-hold margin of its own. The register port has 2.25 ns of the 5 ns
+hold margin of its own. In the delivered SDC each of these delays names the
+register clock pin nearest that mean at SS and FF (``-reference_pin``), so
+it counts from that pin's arrival at whichever corner is timed and needs the
+delivered netlist. The register port has 2.25 ns of the 5 ns
 ``reg_clk`` period outside in each direction. ``core_rst_n`` and
 ``reg_rst_n`` are asynchronous.
 

@@ -137,7 +137,7 @@ Open:
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
 | `designs/`, `signoff/` | Design descriptions and sign-off configurations |
 | `tests/` | Floorplan check and the project's own test inputs |
-| `checks/` | The project's own checks: flat timing, utilization, SLVT share, clock tree, IR drop, reset and scan simulations |
+| `checks/` | The project's own checks: flat timing, utilization, SLVT share, clock tree, IR drop, resolved SDC views, reset and scan simulations |
 | `doc/` | Specification, interface, integration notes, review, models |
 | `runs/` | Run table, run records and layout pictures |
 
@@ -160,5 +160,6 @@ also needs Rumur (Debian package `rumur`, `make model-deps`).
 | `make signoff -j3` | Every level from a clean checkout to its views, `signoff run` of each partition as soon as its views stand and then of the top, and the project's own checks with their expected failures (outside CI; the top's stages run on TOP_THREADS, 8) |
 | `make own-checks` | The project's own checks below with their expected failures, on the final layouts |
 | `make layout-checks`, `make reset-sim`, `make scan-sim` | The project's own checks on the final layouts (`LAYOUT_CHECK_STAGE=place` or `SIM_STAGE=place` for the placed ones) |
+| `make sdc-views` | Each level's resolved SDC of both modes read by a fresh `sta` with the Liberty files, final netlist and SPEF alone, every port and register pin within 0.1 ps of its slack under the flow's SDC at SS and FF (part of `make layout-checks`) |
 | `make eco-trial` | The top placed and globally routed with `mcast0` and `mcast1` on the east edge |
 | `make model` | Murphi models (outside CI) |
