@@ -10,7 +10,6 @@ are_combine,excepted_endpoints,0
 are_combine,exceptions,2
 are_combine,hold_slack_ns,0.004339
 are_combine,period_ns,0.9375
-are_combine,power_mw,24.3335
 are_combine,setup_slack_ns,0.01264
 are_combine,synth_cells,17937
 are_combine,timed_endpoints,18430
@@ -26,7 +25,6 @@ are_lane,excepted_endpoints,0
 are_lane,exceptions,2
 are_lane,hold_slack_ns,0.00431
 are_lane,period_ns,0.9375
-are_lane,power_mw,40.6071
 are_lane,setup_slack_ns,0.025992
 are_lane,synth_cells,20915
 are_lane,timed_endpoints,17036
