@@ -64,6 +64,7 @@ $(foreach p,$(FLOW_PARTITIONS),signoff-$(p)): signoff-%: views-%
 # The top's sign-off does not start on feed points that its database no
 # longer gives, nor on partition loads that their workload no longer gives.
 signoff-are_top: views-are_top $(foreach p,$(FLOW_PARTITIONS),signoff-$(p))
+	@mkdir -p build/signoff
 	@if $(MAKE) --no-print-directory bump-sources-current partition-power-current \
 	    > build/signoff/top_inputs.log 2>&1; then \
 	  signoff run -j $(SIGNOFF_JOBS) signoff/are_top.toml > build/signoff/are_top.log 2>&1; \
