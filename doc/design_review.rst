@@ -9,7 +9,8 @@ Findings R1 to R11 are those of the plan's design review, which read the
 plan against the requirements before any design work. A second reading of the plan and
 the requirements added cases S1 to S6. The table gives each finding that held for
 the plan, with its failing case, severity, the fix now in the specification
-and the test or run that covers it. Bench runs are those of the top-level
+and the test or run that covers it. Cases S7 to S9 were found in the
+layout runs. Bench runs are those of the top-level
 testbench (``+test=NAME``).
 
 .. list-table::
@@ -27,12 +28,14 @@ testbench (``+test=NAME``).
        cannot recover.
      - serious
      - Port delays count from the mean clock arrival at the level's
-       registers. About 445 ps (base) and 350 ps (ECO) remain after skew and
-       OCV. Base port paths are held under 250 ps, moved multicast paths
-       under 300 ps.
-     - Timing checks of ``are_top`` and ``are_top_eco``; the ECO trial
-       placement and global route of the top with ``mcast0`` and ``mcast1``
-       on the east edge (runs/eco_trial.rst)
+       registers. About 350 ps (ECO input) and 305 ps (ECO output, after
+       clock-to-output) remain after skew and OCV. Ports 0 and 1 stand in
+       the combine's east gap, and the moved multicast paths are held under
+       300 ps after clock-to-output.
+     - Timing checks of ``are_top`` and ``are_top_eco``; the routed base
+       timed at the ECO's 470 ps budgets, and the ECO trial on the east-gap
+       floorplan (run records *ECO Budgets on the Base and the East Gap*
+       and *Trial placement with the ECO pins*)
    * - R2
      - Tiles released one cycle before the lane ingress send tag 0, the lane
        drops it and the tree stops.
@@ -168,3 +171,34 @@ testbench (``+test=NAME``).
        at once. Every flit carries its round number, so a receiver sees a
        cut round. Tags count per port.
      - Bench run ``mcast`` (port disabled and enabled again in mid-round)
+   * - S7
+     - The sign-off's bump feed points, written from an older and narrower
+       die, left the east end of the strip without bumps and put most of
+       the top's static drop there (6.09%).
+     - serious
+     - The feed points are written from the top's database, and the top's
+       sign-off does not start when the committed table differs.
+     - ``make bump-sources-current`` ahead of the top's sign-off, seen to
+       fail on a table without the east feed points (run record *Static
+       Drop of the Top: Feed Points and SRAMs*)
+   * - S8
+     - In the combine's west gap, ``mcast0``'s registers stood at least
+       339 um from the east edge, about 393 ps from their clock pin once
+       moved, against about 390 ps that the ECO's budget leaves.
+     - serious
+     - Ports 0 and 1 stand in the combine's east gap, ports 2 and 3 in the
+       west gap, with the ECO's M6 corridor from the combine's east edge.
+     - Global route of the base on that floorplan and the ECO trial on it
+       (run record *ECO Budgets on the Base and the East Gap*)
+   * - S9
+     - A lane level-2 sum flushed to zero with a stray fraction bit left the
+       lane as a non-canonical zero, which every later adder treats as zero,
+       so no port of the top showed it.
+     - minor
+     - A lane of the bench's own, driven at its ports as four tiles and a
+       combine, has every output pair compared bit for bit with the pairs
+       that the bench's reference arithmetic gives for its inputs, and every
+       emitted value held to the canonical zero and NaN.
+     - Bench run ``float`` (lane check: 10 rounds, 1,941 pairs, and 14
+       directed flush, zero, infinity and NaN cases); the lane's mutant
+       check catches the mutant

@@ -865,6 +865,319 @@ module are_tb;
     end
   endfunction
 
+  // ==========================================================================
+  // Lane check
+  // ==========================================================================
+  // A lane output that breaks the number format need not show at the top's
+  // ports, since every later adder and the final rounding take a zero
+  // exponent as zero whatever the fraction holds. The bench does not reach
+  // inside the engine, so it drives a lane of its own at the lane's ports
+  // and compares every pair that leaves it bit for bit. The lane shares the
+  // core reset and is fed only in the float run.
+  localparam int LANE_CREDITS = 9;
+
+  logic [3:0]   lane_in_valid     = 4'h0;
+  logic [255:0] lane_in_flit      = 256'h0;
+  logic [3:0]   lane_in_credit;
+  logic         lane_round_start  = 1'b0;
+  logic [3:0]   lane_round_enable = 4'h0;
+  logic         lane_out_valid;
+  logic [31:0]  lane_out_index;
+  logic [31:0]  lane_out_value;
+  logic         lane_out_credit   = 1'b0;
+  logic [3:0]   lane_event_accept;
+  logic [3:0]   lane_event_window;
+  logic [3:0]   lane_event_full;
+  logic [3:0]   lane_event_order;
+  logic [3:0]   lane_scan_out;
+
+  are_lane u_lane (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[7:4]),
+    .scan_out     (lane_scan_out),
+    .in_valid     (lane_in_valid),
+    .in_flit      (lane_in_flit),
+    .in_credit    (lane_in_credit),
+    .round_start  (lane_round_start),
+    .round_enable (lane_round_enable),
+    .out_valid    (lane_out_valid),
+    .out_index    (lane_out_index),
+    .out_value    (lane_out_value),
+    .out_credit   (lane_out_credit),
+    .event_accept (lane_event_accept),
+    .event_window (lane_event_window),
+    .event_full   (lane_event_full),
+    .event_order  (lane_event_order)
+  );
+
+  // A seed of its own leaves the engine's stimulus as it was
+  integer lane_seed = 11;
+
+  function automatic int lane_random(int low, int high);
+    return low + int'({$random(lane_seed)} % 32'(high - low + 1));
+  endfunction
+
+  // Tiles of the lane
+  logic [47:0] lane_pairs         [4][$];
+  int          lane_sent          [4];
+  int          lane_credits       [4];
+  int          lane_credits_total [4];
+  int          lane_accepts       [4];
+  int          lane_drops         [4];
+  int          lane_send_percent = 100;
+
+  always @(posedge core_clk) begin
+    for (int s = 0; s < 4; s++) begin
+      lane_in_valid[s] <= 1'b0;
+      if (!core_rst_n) begin
+        lane_sent[s]          = 0;
+        lane_credits[s]       = 0;
+        lane_credits_total[s] = 0;
+        lane_accepts[s]       = 0;
+        lane_drops[s]         = 0;
+      end else begin
+        if (lane_in_credit[s]) begin
+          lane_credits[s]++;
+          lane_credits_total[s]++;
+          if (lane_credits_total[s] > CREDITS + lane_sent[s])
+            fail($sformatf("lane input %0d returned %0d credits for %0d flits", s, lane_credits_total[s], lane_sent[s]));
+        end
+        if (lane_event_accept[s])
+          lane_accepts[s]++;
+        if (lane_event_order[s])
+          lane_drops[s]++;
+        if (lane_event_window[s] || lane_event_full[s])
+          fail($sformatf("lane input %0d dropped a flit sent within its credits", s));
+        if (lane_credits[s] > 0 && lane_sent[s] < lane_pairs[s].size() && lane_random(0, 99) < lane_send_percent) begin
+          lane_in_valid[s]           <= 1'b1;
+          lane_in_flit[64 * s +: 64] <= {lane_pairs[s][lane_sent[s]], 16'(lane_sent[s])};
+          lane_credits[s]--;
+          lane_sent[s]++;
+        end
+      end
+    end
+  end
+
+  // Combine side
+  logic [63:0] lane_expect [$];
+  longint      lane_pending [$];
+  int          lane_outstanding;
+  int          lane_checked;
+  int          lane_credit_delay   = 0;
+  int          lane_credit_percent = 100;
+
+  function automatic void lane_check_pair();
+    if (lane_out_value[30:23] == 8'h00 && lane_out_value[22:0] != 23'h0)
+      fail($sformatf("lane pair %08h: value %08h is a zero with a fraction", lane_out_index, lane_out_value));
+    if (lane_out_value[30:23] == 8'hFF && lane_out_value[22:0] != 23'h0 && lane_out_value != NAN32)
+      fail($sformatf("lane pair %08h: value %08h is a NaN other than %08h", lane_out_index, lane_out_value, NAN32));
+    if (lane_expect.size() == 0) begin
+      fail($sformatf("lane pair %08h %08h beyond the round", lane_out_index, lane_out_value));
+      return;
+    end
+    if ({lane_out_index, lane_out_value} != lane_expect[0])
+      fail($sformatf("lane pair %0d is %08h %08h, expected %08h %08h", lane_checked,
+                     lane_out_index, lane_out_value, lane_expect[0][63:32], lane_expect[0][31:0]));
+    void'(lane_expect.pop_front());
+    lane_checked++;
+  endfunction
+
+  always @(posedge core_clk) begin
+    lane_out_credit <= 1'b0;
+    if (!core_rst_n) begin
+      lane_pending.delete();
+      lane_outstanding = 0;
+      lane_checked     = 0;
+    end else begin
+      if (lane_out_valid) begin
+        lane_check_pair();
+        lane_pending.push_back(cycle);
+        lane_outstanding++;
+        if (lane_outstanding > LANE_CREDITS)
+          fail($sformatf("lane has %0d pairs outstanding against %0d credits", lane_outstanding, LANE_CREDITS));
+      end
+      if (lane_pending.size() != 0 && lane_pending[0] + lane_credit_delay <= cycle
+          && lane_random(0, 99) < lane_credit_percent) begin
+        lane_out_credit <= 1'b1;
+        void'(lane_pending.pop_front());
+        lane_outstanding--;
+      end
+    end
+  end
+
+  // Lane stimulus
+  function automatic logic [15:0] lane_tiny();
+    return {1'(lane_random(0, 1)), 8'(lane_random(1, 4)), 7'(lane_random(0, 127))};
+  endfunction
+
+  function automatic logic [15:0] lane_value();
+    logic [15:0] specials [10] = '{16'h0000, 16'h8000, 16'h0001, 16'h807F, 16'h7F80, 16'hFF80,
+                                   16'h7FC0, 16'hFF81, 16'h7F7F, 16'hFF7F};
+    int choice;
+    choice = lane_random(0, 99);
+    if (choice < 6)
+      return specials[lane_random(0, 9)];
+    if (choice < 45)
+      return lane_tiny();
+    return {1'(lane_random(0, 1)), 8'(lane_random(118, 136)), 7'(lane_random(0, 127))};
+  endfunction
+
+  // One round over the inputs of enable: the tiles' flits, and the pairs
+  // that the lane must emit into lane_expect
+  task automatic lane_round_stimulus(input logic [3:0] enable, input int indices, input int order_per_mille,
+                                     input bit directed, output int drops);
+    // Directed cases, the inputs sent (N0 at bit 0) and their values
+    logic [3:0]  case_mask [14] = '{4'b0101, 4'b0101, 4'b1111, 4'b1111, 4'b0101, 4'b1010, 4'b0101,
+                                    4'b0101, 4'b0010, 4'b0101, 4'b1001, 4'b0010, 4'b0101, 4'b0011};
+    logic [15:0] case_value [14][4] = '{
+      // Exact cancellation at level 2 to 2^-127, either sign
+      '{16'h0140, 16'h0000, 16'h8120, 16'h0000},
+      '{16'h8140, 16'h0000, 16'h0120, 16'h0000},
+      // Both level-1 sums normal, their level-2 sum below 2^-126
+      '{16'h0180, 16'h8100, 16'h8140, 16'h00C0},
+      // Level-1 sums flushed to +0 and -0
+      '{16'h0140, 16'h8120, 16'h80C0, 16'h00A0},
+      // Sums below 2^-126 on the rounding path
+      '{16'h00C0, 16'h0000, 16'h8080, 16'h0000},
+      '{16'h0000, 16'h8081, 16'h0000, 16'h00FF},
+      // Exact zero sums and signed zeros
+      '{16'h3F80, 16'h0000, 16'hBF80, 16'h0000},
+      '{16'h8000, 16'h0000, 16'h8000, 16'h0000},
+      '{16'h0000, 16'h8000, 16'h0000, 16'h0000},
+      '{16'h0001, 16'h0000, 16'h807F, 16'h0000},
+      // Opposite infinities, a lone NaN, overflow at each level
+      '{16'h7F80, 16'h0000, 16'h0000, 16'hFF80},
+      '{16'h0000, 16'hFFC1, 16'h0000, 16'h0000},
+      '{16'h7F7F, 16'h0000, 16'h7F7F, 16'h0000},
+      '{16'hFF7F, 16'hFF7F, 16'h0000, 16'h0000}};
+    pair_queue_t kept [4];
+    pair_queue_t merged;
+    logic [31:0] index;
+    logic [15:0] values [4];
+    logic [15:0] tiny;
+    logic [3:0]  mask;
+    int          north;
+    int          south;
+    int          pattern;
+
+    drops = 0;
+    index = 32'(lane_random(4, 20));
+    if (directed) begin
+      for (int c = 0; c < 14; c++) begin
+        index = index + 32'd1;
+        for (int s = 0; s < 4; s++) begin
+          if (enable[s] && case_mask[c][s]) begin
+            lane_pairs[s].push_back({index, case_value[c][s]});
+            kept[s].push_back({index, bf16_ingress(case_value[c][s]), 16'h0});
+          end
+        end
+      end
+    end
+
+    for (int i = 0; i < indices; i++) begin
+      index   = index + 32'(lane_random(1, 3));
+      pattern = lane_random(0, 99);
+      mask    = 4'(lane_random(1, 15));
+      for (int s = 0; s < 4; s++)
+        values[s] = (pattern < 40) ? lane_value() : lane_tiny();
+
+      // Small values of opposite signs across the two halves, which cancel at level 2
+      if (pattern >= 40 && pattern < 75) begin
+        north = lane_random(0, 1);
+        south = lane_random(2, 3);
+        tiny  = values[north];
+        values[south] = {~tiny[15], 8'(int'(tiny[14:7]) + lane_random(0, 1)), 7'(lane_random(0, 127))};
+        mask[north] = 1'b1;
+        mask[south] = 1'b1;
+      end
+
+      for (int s = 0; s < 4; s++) begin
+        if (enable[s] && mask[s]) begin
+          lane_pairs[s].push_back({index, values[s]});
+          kept[s].push_back({index, bf16_ingress(values[s]), 16'h0});
+          if (order_per_mille > 0 && lane_random(0, 999) < order_per_mille) begin
+            lane_pairs[s].push_back({index - 32'(lane_random(0, 2)), lane_value()});
+            drops++;
+          end
+        end
+      end
+    end
+
+    for (int s = 0; s < 4; s++)
+      if (enable[s])
+        lane_pairs[s].push_back({END_INDEX, 16'h0});
+    merged = tree_node(tree_node(kept[0], kept[1]), tree_node(kept[2], kept[3]));
+    if (enable != 4'h0)
+      merged.push_back({END_INDEX, 32'h0});
+    foreach (merged[k])
+      lane_expect.push_back(merged[k]);
+  endtask
+
+  task automatic run_lane_check();
+    // Enable set, pairs and output credit timing of each round
+    logic [3:0] sets     [10] = '{4'hF, 4'h5, 4'h0, 4'h3, 4'hC, 4'hA, 4'hF, 4'h1, 4'h8, 4'hF};
+    int         indices  [10] = '{300, 200, 0, 200, 200, 200, 400, 100, 100, 400};
+    int         delays   [10] = '{0, 2, 0, 0, 6, 1, 3, 0, 0, 0};
+    int         percents [10] = '{100, 60, 100, 100, 80, 50, 70, 100, 100, 100};
+    int         drops;
+    int         drops_total;
+    int         waited;
+
+    drops_total = 0;
+    wait_cycles(200);
+    for (int r = 0; r < 10; r++) begin
+      lane_send_percent   = (r == 6) ? 40 : 100;
+      lane_credit_delay   = delays[r];
+      lane_credit_percent = percents[r];
+      lane_round_stimulus(sets[r], indices[r], (r == 6) ? 20 : 0, r == 0 || r == 9, drops);
+      drops_total += drops;
+
+      @(posedge core_clk);
+      lane_round_enable <= sets[r];
+      lane_round_start  <= 1'b1;
+      @(posedge core_clk);
+      lane_round_start  <= 1'b0;
+      waited = 0;
+      while (lane_expect.size() != 0 && waited < 20000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (lane_expect.size() != 0) begin
+        fail($sformatf("lane round %0d stopped with %0d pairs still expected", r, lane_expect.size()));
+        lane_expect.delete();
+      end
+      wait_cycles((sets[r] == 4'h0) ? 40 : lane_random(2, 12));
+    end
+
+    // Every flit read or dropped returns exactly one credit
+    wait_cycles(40);
+    for (int s = 0; s < 4; s++) begin
+      if (lane_sent[s] != lane_pairs[s].size())
+        fail($sformatf("lane input %0d sent %0d of %0d flits", s, lane_sent[s], lane_pairs[s].size()));
+      if (lane_credits_total[s] != CREDITS + lane_sent[s])
+        fail($sformatf("lane input %0d returned %0d credits, expected %0d", s, lane_credits_total[s], CREDITS + lane_sent[s]));
+      if (lane_accepts[s] != lane_sent[s])
+        fail($sformatf("lane input %0d accepted %0d of %0d flits", s, lane_accepts[s], lane_sent[s]));
+    end
+    if (lane_drops[0] + lane_drops[1] + lane_drops[2] + lane_drops[3] != drops_total)
+      fail($sformatf("lane dropped %0d flits as out of order, expected %0d",
+                     lane_drops[0] + lane_drops[1] + lane_drops[2] + lane_drops[3], drops_total));
+    if (lane_outstanding != 0)
+      fail($sformatf("lane check ends with %0d pairs outstanding", lane_outstanding));
+    $display("lane check: 10 rounds, %0d pairs compared", lane_checked);
+  endtask
+
+  bit lane_start = 1'b0;
+  bit lane_done  = 1'b0;
+
+  always begin
+    wait (lane_start && !lane_done);
+    run_lane_check();
+    lane_done = 1'b1;
+  end
+
 
   // ==========================================================================
   // Register port
@@ -1572,8 +1885,10 @@ module are_tb;
     // The RTL's own checks hold only for states that a reset has reached, so
     // they stay off until the reset has passed every register stage.
     $assertoff(0, dut);
+    $assertoff(0, u_lane);
     #25.0;
     $asserton(0, dut);
+    $asserton(0, u_lane);
     reg_rst_n = 1'b1;
     #(core_late_ns - link_early_ns);
     link_rst_n = 1'b1;
@@ -2064,6 +2379,7 @@ module are_tb;
     pulse_resets(1'b1, 1'b0, 15.0);
     wait_initial_credits();
     set_receivers(2, 70);
+    lane_start = 1'b1;
     run_case("random", 16);
 
     // Scoreboard-checked rounds of dense additions
@@ -2078,6 +2394,7 @@ module are_tb;
     flush_all(8);
     sets = '{32'hFFFF, 32'hFFFF, 32'hFFFF};
     play_rounds(sets);
+    wait (lane_done);
   endtask
 
   // ==========================================================================

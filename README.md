@@ -114,12 +114,14 @@ Open:
   points after placement.
 - The ECO revision (`are_top_eco`) is not started; the trial misses the
   moved output paths by 19.7 and 8.4 ps.
-- Three mutants survive that no port of `are_top` can show: a flushed sum
-  leaving a lane level-2 node as a zero with a stray fraction bit, which every
-  later adder and the final rounding treat as zero; an inverted clock on one
-  entry of a lane level-2 queue, which is never read in the cycle it is
-  written; and a lost reset on the combine's staging credit output, which the
-  specification's minimum reset length clears anyway.
+- Two mutants survive: an inverted clock on one entry of a lane level-2
+  queue, which is never read in the cycle it is written, and a lost reset on
+  the combine's staging credit output, which the specification's minimum
+  reset length clears anyway. The third, a flushed lane level-2 sum with a
+  stray fraction bit, is now caught by the bench's own lane, whose output
+  pairs are compared bit for bit. The engine's own four lanes are still
+  checked only through the top's ports, since the bench may not reach
+  inside the design.
 - The bench cannot time a register write against a hardware update to the
   cycle from the ports, so the same-cycle collision rows of the interface are
   not tested directly, and counter and tag wraps at 2^32 and 2^16 are not
