@@ -56,15 +56,33 @@ Each reset must be held low for at least three ``reg_clk`` periods.
 4. Power Feed
 =============
 
-The engine is fed from the die's bumps, each rail's on a 50 um grid. The
-top's analysis assumes that a bump lands on a pad of 16 um whose via stack
-reaches every M7 strap of its rail beneath it, and feeds each of those
-straps at the bump's height (signoff/are_top.power.toml, six straps a bump).
-The die's upper metal must give each bump that reach. The 3% static drop is
-shared as 1.0% inside a partition and 2.0% in the top, with 3 mW for each
-SRAM, and with that load the top's grid stays within its share (the README
-gives the figures). The drop depends on the bumps' reach as much as on the
-grid, so the die's bump plan and the engine's grid must be settled
+The engine has one supply, VDD and VSS at 0.63 V at the slow corner, on the
+top's M7 straps. The top's grid runs M1 and M2 rails, M5 straps in the
+channels, and M6 and M7 straps over the whole strip, and joins each
+partition's M5 supply pins from M6. The engine is fed from the die's bumps,
+each rail's on a 50 um grid centred on the core, the VSS columns 25 um east
+of the VDD columns. The analysis assumes that a bump lands on a pad of
+16 um whose via stack reaches every M7 strap of its rail beneath it, and
+feeds each of those straps at the bump's height. The die's upper metal must
+give each bump that reach. signoff/are_top.power.toml holds the feed points
+(144 a rail), written from the top's database by ``make bump-sources``.
+
+The 3% static drop is shared as 0.75% inside a partition and 2.25% in the
+top. Every SRAM counts 3 mW, which holds only because the SRAM clocks are
+never gated. Every other cell counts its power under the workload at SS.
+The table gives the loads (tenth pass).
+
+==============  ==========  ==========================================
+Level           Load        Of which
+==============  ==========  ==========================================
+are_lane        17.11 mW    cells 5.11 mW, four SRAMs
+are_combine     12.55 mW    cells 6.55 mW, two SRAMs
+are_top         87.87 mW    the top's own cells 6.88 mW
+==============  ==========  ==========================================
+
+With that load the top's drop is 1.60% on VDD and 1.58% on VSS, and a
+partition's at most 0.42%. The drop depends on the bumps' reach as much as
+on the grid, so the die's bump plan and the engine's grid must be settled
 together.
 
 5. Pin Plan
