@@ -75,7 +75,7 @@ if {$level eq "are_top"} {
 
   # ECO reserve
   # Signal routing is kept off M6 and M7 across the east band and off an M6
-  # corridor at mid-height that joins it from the combine's east edge. These
+  # corridor at mid-height that joins it from the combine's east gap. These
   # obstructions are drawn after the grid because pdngen leaves out every
   # strap under one, even with -except_pg; the routers keep to them.
   set block [ord::get_db_block]
@@ -89,9 +89,17 @@ if {$level eq "are_top"} {
     create_obstruction -region [list $band_left $die_bottom $die_right $die_top] -layer $layer -except_pg
   }
 
-  set combine_right [expr {[[[$block findInst u_combine] getBBox] xMax] / $dbu}]
+  # The corridor starts east of the combine's east gap, whose own cells
+  # need M6 there: over the gap, a net of the clean run's route shorted to it.
+  set combine_right [[[$block findInst u_combine] getBBox] xMax]
+  set corridor_left $band_left
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set left [[$inst getBBox] xMin]
+    if {$left > $combine_right} { set corridor_left [expr {min($corridor_left, $left / $dbu)}] }
+  }
   set middle [expr {($die_bottom + $die_top) / 2.0}]
-  create_obstruction -layer $eco_corridor_layer -except_pg -region [list $combine_right \
+  create_obstruction -layer $eco_corridor_layer -except_pg -region [list $corridor_left \
     [expr {$middle - $eco_corridor_height / 2.0}] $band_left [expr {$middle + $eco_corridor_height / 2.0}]]
 }
 
