@@ -33,16 +33,16 @@ are_top,bench_cycles,22936
 are_top,bench_pairs_per_cycle,1
 are_top,bench_reg_ack_cycles,6
 are_top,bench_stream_credit_cycles,7
-are_top,cell_area_um2,3635.48
+are_top,cell_area_um2,3732.14
 are_top,core_area_um2,57520.4
 are_top,die_area_um2,57946.8
 are_top,excepted_endpoints,300
 are_top,exceptions,15
-are_top,hold_slack_ns,0.000586
+are_top,hold_slack_ns,-0.010179
 are_top,max_delays_ns,0.9375
 are_top,period_ns,0.9375
-are_top,power_mw,193.64
-are_top,setup_slack_ns,0.017141
+are_top,power_mw,88.4731
+are_top,setup_slack_ns,-0.005101
 are_top,synth_cells,13807
 are_top,timed_endpoints,21912
-are_top,wire_length_um,389631
+are_top,wire_length_um,439891

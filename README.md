@@ -9,44 +9,44 @@ and multicasts the result on four credit-based ports, at one merged pair per
 core cycle. The engine is built in ASAP7 at 1.0667 GHz (0.9375 ns) in three
 hardened levels: `are_lane` (placed four times), `are_combine` and `are_top`.
 
-![Routed top](runs/are_top_final.png)
+![Routed top, clean run of c0b2eca](runs/are_top_final.png)
 
 ## Status
 
-The locked limits now give every SRAM the specification's 3 mW (an adder
-of -2.87 mW to the SRAM model's 5.87 mW of Liberty power), share the 3%
-static drop as 0.75% in each partition and 2.25% in the top, and add each
-outline as a goal. The sign-off refuses the negative adder ("must be a
-macro of the layout, with a power above zero"), so its power and
-static-drop checks do not run at the partitions. They stand in
-signoff/pending with reasons starting 'tool:', and the project's own
-static-drop check stands in for them. The partitions of the tenth pass
-(the clean run at commit d9e2594), signed off again on these limits, read
-**SIGNOFF OPEN**, open on those two checks alone, and the top's levels
-check then reads open too. No level can read SIGNOFF PASS while the
-sign-off refuses the locked adder.
+The base revision on the east-gap floorplan was rebuilt and signed off by
+one `make signoff -j3` from a clean clone of commit c0b2eca in an empty
+build folder (runs/clean_run_base.rst, about 4.5 hours). It is not yet
+closed: no level reads SIGNOFF PASS.
 
-Most of the top's static drop came from a feed-point table written for an
-older, narrower die, which left the east end of the strip without bumps,
-and the rest from the SRAM power (runs/top_drop_causes.rst). With the table
-written from the current die and each partition loaded with its SRAMs at
-3 mW, the sign-off reads 1.60% (VDD) and 1.58% (VSS) on the tenth pass's
-top, within 2.25%, and the own check 1.603% and 1.575%. `make signoff` now
-stops before the top's sign-off when either table is stale. On the routed
-base every port group meets the ECO's 470 ps budgets, by at least 55.2 ps
-at SS, and the floorplan now sets multicast ports 0 and 1 in the combine's
-east gap, where the ECO trial reaches the east edge with 308.5 and
-340.6 ps from the register clock pin (runs/eco_budgets_on_base.rst).
+- The lane and the combine rebuilt to the tenth pass's netlists and read
+  **SIGNOFF OPEN**: every check of the sign-off that runs passes, the
+  outline goals among them, and power and static drop do not run, because
+  the sign-off refuses the locked SRAM adder of -2.87 mW ("must be a macro
+  of the layout, with a power above zero"). Both stand in signoff/pending
+  with reasons starting 'tool:', and the project's own static-drop check
+  stands in for them. The top's levels check then reads open as well.
+- The top reads SIGNOFF FAIL. Its static drop now passes (1.60% against
+  2.25%, every SRAM at 3 mW and the feed points of the current die), as do
+  DRC on the windows drawn, LVS, the proofs, the bench and gate-level runs,
+  power, port skew and the outline goal. It misses by small margins:
+  8 router markers after the ECO stage's route, setup by 5.1 ps at SS on
+  two far reset copies, hold by 10.2 ps at FF on five stream inputs, data
+  slew on two pins (0.3247 against 0.32 ns) and clock slew at TT on one
+  register-block gate (64.96 against 60 ps). Each is listed in
+  signoff/pending with its cause as far as it has been read. One of the
+  markers is a short with the ECO's M6 corridor over the combine's east
+  gap, which commit 5ddf62d moves east of the gap.
 
-The tenth pass (runs/tenth_pass_top.rst) is the top of commit 3f9e5f5,
-rebuilt from its floorplan by `make signoff -j3` in a build folder that
-held the partitions of the run at d9e2594. Its global route overflows
-nowhere, its route ends with no marker, and DRC (the 120 of 600 windows
-that the deck drew), LVS, setup, hold at every corner, port skew, clock
-slew and data slew all pass. The base revision on the east-gap floorplan
-(commit c0b2eca and later) has been built to its global route outside make
-but not yet rebuilt and signed off in one clean run. Every figure below
-comes from the tenth pass unless marked.
+Most of the top's earlier static drop came from a feed-point table written
+for an older, narrower die, and the rest from the SRAM power
+(runs/top_drop_causes.rst). `make signoff` now stops before the top's
+sign-off when the committed feed points or partition loads differ from
+what the current databases give. On the routed tenth pass every port group
+meets the ECO's 470 ps budgets by at least 55.2 ps at SS, and with
+multicast ports 0 and 1 in the combine's east gap the ECO trial reaches
+the east edge with 308.5 and 340.6 ps from the register clock pin
+(runs/eco_budgets_on_base.rst). Figures below are the clean run's
+(commit c0b2eca) unless marked.
 
 The table gives the requirements' targets against what has been measured.
 Timing is at SS (0.63 V, 100 C) for setup and at SS, TT and FF for hold,
@@ -56,26 +56,26 @@ figures are the tenth pass's unless marked.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 0.9375 ns | lane +26.0 ps, combine +12.6 ps, top +17.1 ps | `signoff run`, both modes |
-| Hold at SS, TT and FF | met | lane +4.3 ps, combine +4.3 ps, top +0.6 ps (SS), +5.2 ps (TT), +2.2 ps (FF) | `signoff run` |
-| Port-register skew | 5% of the period (46.9 ps) | lane 22.9 ps, combine 13.1 ps, top 35.6 ps at SS, 22.7 ps at TT, 15.6 ps at FF | `signoff run`, clocks |
-| Clock insertion and skew | at most 460 ps at SS, port registers within 50 ps of the mean (specification, section 8) | 361.8 to 449.7 ps across all 25,096 registers at SS (mean 410.5 ps); 1,556 port registers within -47.4 ps at SS and -25.3 ps at FF; SRAM clock pins 33.9 ps ahead at SS | `make clock-tree` (flat) |
-| Clock slew at TT | 60 ps | lane and combine within; top 55.0 ps | `signoff run`, clocks |
+| Core clock, setup at SS | 0.9375 ns | lane +26.0 ps, combine +12.6 ps, top -5.1 ps (two reset copies; tenth pass +17.1 ps) | `signoff run`, both modes |
+| Hold at SS, TT and FF | met | lane +4.3 ps, combine +4.3 ps at FF; top +7.5 ps (SS), -0.8 ps (TT), -10.2 ps (FF, five stream inputs) | `signoff run` |
+| Port-register skew | 5% of the period (46.9 ps) | lane 22.7 ps, combine 14.1 ps, top 32.3 ps | `signoff run`, clocks |
+| Clock insertion and skew | at most 460 ps at SS, port registers within 50 ps of the mean (specification, section 8) | 366.6 to 462.4 ps across all 25,096 registers at SS (mean 429.2 ps), over by 2.4 ps; 1,556 port registers within -46.3 ps at SS and -23.0 ps at FF; SRAM clock pins 31.5 ps ahead at SS and 17.9 ps at FF | `make clock-tree` (flat) |
+| Clock slew at TT | 60 ps | lane 37.2 ps, combine 43.0 ps; top 64.96 ps on 15 pins of one register-block gate (tenth pass 55.0 ps) | `signoff run`, clocks |
 | Throughput | 1.0 pair per cycle | 1.0000 | bench run `workload` |
 | Credit return | at most 6 cycles from the read | 1 cycle by design; 7 cycles from flit on the pins to its credit | spec 9.4, bench run `smallest` |
-| Coverage | 90% of lines and branches | 100% (545 of 545 lines, 249 of 249 branches) | `signoff --only coverage`, in CI |
+| Coverage | 90% of lines and branches | 100% (554 of 554 lines, 251 of 251 branches at the top) | `signoff --only coverage`, in CI |
 | Stream and multicast paths | 375 ps budget; the ECO's 470 ps where the pins stay | routed: stream in 303.7 ps (behind hold chains), credit 189.0 ps, multicast out 189.6 to 243.3 ps, multicast credit 232.8 ps; at 470 ps every group meets, worst +55.2 ps at SS (a stream input); east-gap floorplan at global route: multicast out 204.5 to 264.0 ps | `make port-slack-are_top`, runs/eco_budgets_on_base.rst |
 | ECO paths (R1) | 300 ps after clock-to-output | east-gap trial: mcast0 and mcast1 out 248.5 and 277.1 ps (308.5 and 340.6 ps from the clock pin), credits 181.1 and 214.6 ps (global route, estimates); west gap before: 369.7 and 358.4 ps from the clock pin | runs/eco_budgets_on_base.rst |
-| SLVT share | at most 35% | lane 19.9%, combine 13.7%, top 3.7%, 16.2% overall | `make slvt-share` |
+| SLVT share | at most 35% | lane 19.9%, combine 13.7%, top 7.0%, 16.8% overall | `make slvt-share` |
 | Utilization | lane 52%, combine 54% | lane 51.90%, combine 53.90% on the derived outlines (108.000 and 91.584 um wide) | `make utilization`, runs/partition_outline.rst |
 | Plain channels | at most 12 um | 2.16 um between lanes, 10.24 um east reserve; the combine's 18.576 and 18.600 um gaps hold the multicast ports | `make utilization` |
-| Static IR drop | 3% per rail; partition 0.75%, top 2.25% | `signoff`, SRAMs at 3 mW and current feed points: top 1.60% (VDD) and 1.58% (VSS); own check: lane 0.422% and 0.371%, combine 0.352% and 0.403%, top 1.603% and 1.575%; the partitions' sign-off does not run (tool) | `signoff run --only power,ir`, `make ir-drop` |
-| Power at SS | | lane 17.11 mW, combine 12.55 mW, whole engine 87.87 mW, every SRAM at 3 mW | workload on the final netlists, signoff/are_top.partition_power.toml |
-| DRC, LVS, routing | clean | lane and combine pass; top: no router marker, no DRC marker on the 120 of 600 windows that the deck drew, LVS passes | `signoff run` |
+| Static IR drop | 3% per rail; partition 0.75%, top 2.25% | `signoff`, every SRAM at 3 mW and the feed points of the current die: top 1.60%; own check: lane 0.422% (VDD) and 0.371% (VSS), combine 0.352% and 0.403%, top 1.603% and 1.575%; the partitions' sign-off does not run (tool) | `signoff run`, `make ir-drop` |
+| Power at SS | | lane 17.11 mW, combine 12.55 mW, whole engine 88.47 mW, every SRAM at 3 mW | workload on the final netlists, signoff/are_top.partition_power.toml |
+| DRC, LVS, routing | clean | lane and combine pass; top: DRC passes on the 120 of 600 windows that the deck drew, LVS passes, 8 router markers after the ECO stage's route (tenth pass none) | `signoff run` |
 | Routing layers | partitions to M5, top to M7 | partitions M2 to M5, top M2 to M7 | `signoff run`, routing |
-| Size | lane 21,000, combine 18,000, top 13,000 | 23,004 and 19,880 placed cells on the derived outlines; top 22,888 (with the ECO's cells, 2,883 of them hold buffers) | final layouts |
+| Size | lane 21,000, combine 18,000, top 13,000 | 23,004 and 19,880 placed cells on the derived outlines; top 23,101 with the ECO stage's cells | final layouts |
 | Outline | strip of about 6:1 | 596.160 x 97.2 um (6.13:1) | spec 7.1 and 7.2 |
-| Sign-off | SIGNOFF PASS at every level | lane and combine SIGNOFF OPEN on the new limits (power and IR, tool rows); top not yet signed off on them | `signoff run`, signoff/pending |
+| Sign-off | SIGNOFF PASS at every level | lane and combine SIGNOFF OPEN (power and IR, tool rows); top SIGNOFF FAIL on routing, slack, clocks, electrical and record, open on levels | `signoff run`, signoff/pending |
 
 ## What is closed and what is open
 
