@@ -94,18 +94,15 @@ partition builds exactly, and runs every one of the project's own checks
 with its bad input (the ninth and tenth passes). The lane and the combine
 pass every check of the sign-off that runs, on outlines derived from their
 final cell area, with their chains ordered by clock leaf, and meet their
-utilization targets. The top's
-route is clean: no router marker, no DRC marker on the windows that the
-deck drew, and LVS passes. It meets setup (+17.1 ps at SS) and hold at
-every corner, its port registers are within the skew limit at every
-corner from a clock spine with taps for the top's register groups as the
-plan describes, and its clock and data slews are within their limits. The
-top's equivalence with the RTL, its gate-level bench runs and its power
-pass. On the final netlists flat timing across the levels meets setup and
-hold in both modes at SS and FF, the scan flush passes through all 24
-chains, the four-state reset simulation sees no unknown output, and the
-project's own IR-drop check passes at every level with each SRAM at 3 mW,
-as does the sign-off's at the top with the partitions so loaded.
+utilization targets. On the top of the clean run of c0b2eca the static
+drop, DRC on the windows that the deck drew, LVS, equivalence with the RTL,
+the gate-level bench runs, power and port skew pass. On its final netlists
+the scan flush passes through all 24 chains, the four-state reset
+simulation sees no unknown output, the project's own IR-drop check passes
+at every level with each SRAM at 3 mW, and the resolved hand-off SDC gives
+every port the flow's slack. The tenth pass, on the earlier floorplan, met
+setup, hold at every corner and clock and data slew, and routed with no
+marker.
 
 Open:
 
@@ -113,8 +110,14 @@ Open:
   partitions' power and static-drop checks do not run (signoff/pending,
   reasons starting 'tool:') and no level reads SIGNOFF PASS. The own
   static-drop check passes at every level with each SRAM at 3 mW.
-- The base revision on the east-gap floorplan has not yet been rebuilt and
-  signed off in one clean run with every own check.
+- The top of the clean run of c0b2eca misses: 8 router markers, setup by
+  5.1 ps (two reset copies 530 um from their synchronizer), hold by 10.2 ps
+  at FF (five stream inputs), data slew on two pins, clock slew at TT on one
+  register-block gate (64.96 ps), and the flat clock insertion by 2.4 ps
+  (462.4 ps against 460 ps). Flat timing reads the same setup miss and
+  -0.7 ps of hold at FF. A scripted fix on the routed database is still to
+  be written, and the corridor change of commit 5ddf62d is still to be
+  proved in a route.
 - The placed floorplan check holds a partition between its final target
   and 5 points under it, since the tree and its hold repair add about 3.5
   points after placement.
