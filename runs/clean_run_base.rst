@@ -47,7 +47,7 @@ started::
 
 The static drop now passes, and so do LVS, the equivalence and RTL proofs,
 the bench and gate-level runs, power and the port skew. Four checks fail
-by small margins:
+by small margins::
 
     FAIL  electrical   11 of 13 items passed, 129 s
             fail slew/func/SS: 2 pins over; worst _17009_/B 0.3247 ns (at most 0.32), _20323_/A 0.3247 ns (at most 0.32)
@@ -71,3 +71,35 @@ path runs from the synchronizer in the west region (19.5, 90.2 um) through
 wire. The hold misses are
 stream inputs whose chains, sized on the ECO's reading of the routed top,
 lost 10 ps once the buffers were legalized and routed.
+
+3. Own checks
+=============
+
+The same command then ran the project's own checks on the final layouts.
+The table gives their verdicts.
+
+=========================  ======  ==========================================
+Check                      Result  Figures
+=========================  ======  ==========================================
+Reset simulation           pass    no unknown output after reset
+Scan flush                 pass    all 24 chains, 62 to 1,460 flops each
+Flat timing, func SS       fail    setup -5.1 ps on 2 endpoints (the reset
+                                   copies), hold met
+Flat timing, func FF       fail    hold -0.7 ps on 1 endpoint, setup met
+Flat timing, shift         pass    SS and FF
+Utilization                pass    lane 51.90%, combine 53.90%; channels
+SLVT share                 pass    16.8% overall, top 7.0%
+Clock tree, SS             fail    insertion 366.6 to 462.4 ps (limit 460);
+                                   port registers -46.3 ps (limit 50)
+Clock tree, FF             pass    port registers -23.0 ps; SRAM pins
+                                   17.9 ps ahead (31.5 ps at SS)
+Feed points, loads         pass    both committed tables current
+Static drop                pass    lane 0.422% and 0.371%, combine 0.352%
+                                   and 0.403%, top 1.603% and 1.575%
+Resolved SDC views         pass    every level and mode, 0.000 ps apart
+=========================  ======  ==========================================
+
+The own static drop of the top agrees with the sign-off's 1.602% to within
+0.002 points. The flat insertion rose by 12.7 ps over the tenth pass, all
+of it in the lanes' registers, so the limit of 460 ps derived in the
+specification is missed by 2.4 ps; this stays listed.
