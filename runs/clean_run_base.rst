@@ -103,3 +103,21 @@ The own static drop of the top agrees with the sign-off's 1.602% to within
 0.002 points. The flat insertion rose by 12.7 ps over the tenth pass, all
 of it in the lanes' registers, so the limit of 460 ps derived in the
 specification is missed by 2.4 ps; this stays listed.
+
+Every bad input failed as expected inside the same command: the reset and
+scan simulations' bad inputs, flat timing, utilization (two cases), SLVT
+share, the clock tree, the stale feed points, the stale partition loads,
+the top without partition power, and the three resolved-SDC cases (a
+changed input delay, a missing SRAM derate, an unresolved file). The
+command ended at 21:37 UTC, 5 hours 5 minutes after it started, with exit
+status 2, since the top's sign-off and two own checks failed.
+
+4. Next
+=======
+
+The misses are small, but each needs its own fix on the routed top, as a
+scripted stage after the ECO stage: hold chains on the five stream inputs
+with the legalized and routed delay, a reset copy placed nearer its loads
+or a faster repeater chain, the two slew pins and the gate copy resized or
+split, and the route of the remaining markers. The corridor no longer
+covers the east gap from commit 5ddf62d.

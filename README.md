@@ -15,7 +15,7 @@ hardened levels: `are_lane` (placed four times), `are_combine` and `are_top`.
 
 The base revision on the east-gap floorplan was rebuilt and signed off by
 one `make signoff -j3` from a clean clone of commit c0b2eca in an empty
-build folder (runs/clean_run_base.rst, about 4.5 hours). It is not yet
+build folder (runs/clean_run_base.rst, 5 hours 5 minutes). It is not yet
 closed: no level reads SIGNOFF PASS.
 
 - The lane and the combine rebuilt to the tenth pass's netlists and read
