@@ -121,7 +121,13 @@ Open:
 - The placed floorplan check holds a partition between its final target
   and 5 points under it, since the tree and its hold repair add about 3.5
   points after placement.
-- The ECO revision (`are_top_eco`) has no scripted flow on main yet.
+- The ECO revision's scripts (flow/eco_top_*.tcl and flow/Makefile.eco_top,
+  constraints/are_top_eco.*, signoff/are_top_eco.*) have landed, but the
+  Makefile does not include them yet and they have not been signed off.
+  Their first run, on the tenth pass's routed base with `mcast0` still in
+  the combine's west gap, routed with no marker and read -28.1 ps of setup
+  at SS on the moved outputs (373 ps after clock-to-output). They are to
+  run on the base of the east-gap floorplan.
 - Two mutants survive: an inverted clock on one entry of a lane level-2
   queue, which is never read in the cycle it is written, and a lost reset on
   the combine's staging credit output, which the specification's minimum
