@@ -177,5 +177,7 @@ also needs Rumur (Debian package `rumur`, `make model-deps`).
 | `make own-checks` | The project's own checks below with their expected failures, on the final layouts |
 | `make layout-checks`, `make reset-sim`, `make scan-sim` | The project's own checks on the final layouts (`LAYOUT_CHECK_STAGE=place` or `SIM_STAGE=place` for the placed ones) |
 | `make sdc-views` | Each level's resolved SDC of both modes read by a fresh `sta` with the Liberty files, final netlist and SPEF alone, every port and register pin within 0.1 ps of its slack under the flow's SDC at SS and FF (part of `make layout-checks`) |
+| `make port-slack-are_top` | Worst setup and hold slack of each port group of the routed top at SS and FF, under the flow's SDC or `PORT_SLACK_SDC` |
+| `make bump-sources-current`, `make partition-power-current` | The committed feed points and partition loads against those that the current databases give (run ahead of the top's sign-off) |
 | `make eco-trial` | The top placed and globally routed with `mcast0` and `mcast1` on the east edge |
 | `make model` | Murphi models (outside CI) |
