@@ -6,7 +6,7 @@ set checks_dir [file dirname [file normalize [info script]]]
 source $checks_dir/../flow/settings/pdn.tcl
 source $checks_dir/layout_databases.tcl
 
-set report_dir $build_dir/laycheck/ir
+set report_dir $check_dir/ir
 file mkdir $report_dir
 
 # Bump grid

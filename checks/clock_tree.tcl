@@ -4,7 +4,7 @@
 
 source [file dirname [file normalize [info script]]]/flat_load.tcl
 
-set report_dir $build_dir/laycheck/clock_tree
+set report_dir $check_dir/clock_tree
 file mkdir $report_dir
 set failed 0
 

@@ -5,7 +5,7 @@
 set checks_dir [file dirname [file normalize [info script]]]
 source $checks_dir/layout_databases.tcl
 
-set case_dir $build_dir/laycheck/cases
+set case_dir $check_dir/cases
 file mkdir $case_dir
 set case $::env(CASE)
 

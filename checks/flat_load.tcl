@@ -9,16 +9,20 @@ set build_dir $::env(BUILD_DIR)
 set stage     $::env(STAGE)
 set corner    $::env(CORNER)
 set mode      $::env(MODE)
+set revision  [expr {[info exists ::env(TOP_REVISION)] ? $::env(TOP_REVISION) : "are_top"}]
+set check_dir [expr {[info exists ::env(LAYOUT_CHECK_DIR)] ? $::env(LAYOUT_CHECK_DIR) : "$build_dir/laycheck"}]
 
 # Views of each level
-# The final netlist and extracted SPEF, or at placement the netlist and
-# estimated parasitics written from the placed database.
+# The final netlist and extracted SPEF, the top's from the folder of the
+# checked revision, or at placement the netlist and estimated parasitics
+# written from the placed database.
 proc level_view {level suffix} {
-  global build_dir stage
+  global build_dir stage revision check_dir
   if {$stage eq "final"} {
-    set path $build_dir/$level/final/$level.$suffix
+    set folder [expr {$level eq "are_top" ? $revision : $level}]
+    set path $build_dir/$folder/final/$level.$suffix
   } else {
-    set path $build_dir/laycheck/views/$level.$suffix
+    set path $check_dir/views/$level.$suffix
   }
   if {![file exists $path]} { error "no $suffix view of $level at $path" }
   return $path
@@ -49,7 +53,7 @@ foreach inst [get_cells -filter "ref_name == are_lane || ref_name == are_combine
   lappend partitions $name
 }
 if {![llength $partitions]} { error "no partition under the top" }
-set stitched_spef $build_dir/laycheck/flat/are_top_$stage.spef
+set stitched_spef $check_dir/flat/are_top_$stage.spef
 if {![file exists $stitched_spef]} { error "no stitched top SPEF at $stitched_spef" }
 read_spef $stitched_spef
 
@@ -59,7 +63,7 @@ read_spef $stitched_spef
 if {$stage eq "final"} {
   set ::clock_tree_built 1
 }
-set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/are_top.$mode.sdc"}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$revision.$mode.sdc"}]
 read_sdc $sdc
 if {$stage eq "final"} {
   set_propagated_clock [all_clocks]

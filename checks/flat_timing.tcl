@@ -4,7 +4,7 @@
 
 source [file dirname [file normalize [info script]]]/flat_load.tcl
 
-set report_dir $build_dir/laycheck/flat_timing
+set report_dir $check_dir/flat_timing
 file mkdir $report_dir
 set prefix $report_dir/${mode}_$corner
 set failed 0

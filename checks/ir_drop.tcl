@@ -8,7 +8,7 @@ source $checks_dir/../flow/settings/pdn.tcl
 source $checks_dir/layout_databases.tcl
 
 set level      $::env(LEVEL)
-set report_dir $build_dir/laycheck/ir
+set report_dir $check_dir/ir
 file mkdir $report_dir
 set_thread_count 1
 set failed 0
@@ -58,10 +58,11 @@ foreach inst [$block getInsts] {
 # workload's activity at SS with extracted parasitics. A vectorless 0.1
 # toggles per cycle would put the lane's cells at four times that power.
 # The partitions' workload power comes from runs of their own, since the
-# sign-off refuses the locked SRAM adder there.
+# sign-off refuses the locked SRAM adder there. The top's comes from the
+# sign-off run of the checked revision.
 set signoff_dir [expr {$level eq "are_top" ? "$build_dir/signoff" : "$build_dir/signoff/power_table"}]
 if {[info exists ::env(POWER_REPORT_DIR)]} { set signoff_dir $::env(POWER_REPORT_DIR) }
-set table_path $signoff_dir/$level/power/instances.tsv
+set table_path $signoff_dir/[expr {$level eq "are_top" ? $revision : $level}]/power/instances.tsv
 if {![file exists $table_path]} {
   item 0 "no workload power of $level at $table_path"
   exit 1

@@ -13,6 +13,10 @@ set table     $::env(SLACK_TABLE)
 set resolved  [info exists ::env(FLOW_TABLE)]
 set failed    0
 
+# The top's final files are those of the checked revision.
+set revision  [expr {[info exists ::env(TOP_REVISION)] ? $::env(TOP_REVISION) : "are_top"}]
+set final_dir $build_dir/[expr {$level eq "are_top" ? $revision : $level}]/final
+
 proc item {pass text} {
   global failed level mode
   if {!$pass} { set failed 1 }
@@ -44,7 +48,7 @@ if {$resolved} {
 # partitions there, and only there. The resolved SDC is read by plain sta
 # with the netlist.
 if {!$resolved} {
-  read_db $build_dir/$level/final/$level.odb
+  read_db $final_dir/$level.odb
 }
 
 # Libraries of both corners
@@ -70,10 +74,10 @@ foreach corner {SS FF} {
 }
 
 if {$resolved} {
-  read_verilog $build_dir/$level/final/$level.v
+  read_verilog $final_dir/$level.v
   link_design $level
 }
-read_spef $build_dir/$level/final/$level.spef
+read_spef $final_dir/$level.spef
 
 # Constraints
 # The flow's SDC measures its port delays on the built tree. The resolved
