@@ -8,7 +8,7 @@ SIGNOFF_JOBS ?= 6
 LEVELS  := are_lane are_combine are_top
 export TMPDIR := /tmp
 
-.PHONY: all ci ci-function ci-early ci-floorplan signoff signoff-levels own-checks model \
+.PHONY: all ci ci-function ci-eco ci-early ci-floorplan signoff signoff-levels own-checks model \
         signoff-are_lane signoff-are_combine signoff-are_top
 all: ci
 
@@ -16,6 +16,7 @@ include flow/Makefile.flow
 include checks/Makefile.sim
 include checks/Makefile.layout
 -include flow/Makefile.eco_trial
+include flow/Makefile.eco_top
 -include model/Makefile.model
 
 # ----------------------------------------------------------------------------
@@ -36,6 +37,14 @@ ci-function:
 	for level in $(LEVELS); do tail -n 12 build/ci/$$level.log; done; \
 	exit $$status
 
+# The ECO revision shares the base's RTL and bench, so only its lock and
+# design checks run here.
+ci-eco:
+	@mkdir -p build/ci
+	@signoff run signoff/are_top_eco.toml --only lock,design --out build/ci/are_top_eco \
+	  > build/ci/are_top_eco.log 2>&1; \
+	status=$$?; tail -n 6 build/ci/are_top_eco.log; exit $$status
+
 # The lane is judged on the database that CI placed, the others on their
 # synthesized netlists.
 ci-early: ci-place synth-are_combine synth-are_top
@@ -43,8 +52,8 @@ ci-early: ci-place synth-are_combine synth-are_top
 	signoff run signoff/are_combine.toml --early build/are_combine/1_synth.v
 	signoff run signoff/are_top.toml --early build/are_top/1_synth.v
 
-ci: ci-function ci-place ci-early ci-floorplan
-	@echo "ci: 4 passed, 0 failed"
+ci: ci-function ci-eco ci-place ci-early ci-floorplan
+	@echo "ci: 5 passed, 0 failed"
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -74,9 +83,12 @@ signoff-are_top: views-are_top $(foreach p,$(FLOW_PARTITIONS),signoff-$(p))
 	  echo 1 > build/signoff/are_top.status; \
 	fi
 
-signoff-levels: signoff-are_top
+# The ECO revision's stages start from the base's routed database and run
+# beside the base's sign-off, and its own sign-off follows the base's.
+signoff-levels: signoff-are_top views-$(ECO_TOP)
+	$(eco_top_signoff)
 	@status=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) $(ECO_TOP); do \
 	  tail -n 3 build/signoff/$$level.log; \
 	  [ "$$(cat build/signoff/$$level.status)" = 0 ] || status=1; \
 	done; \
@@ -84,7 +96,8 @@ signoff-levels: signoff-are_top
 
 # The layout checks and their bad inputs run one after the other: both
 # build the flat SPEF, and under make -j3 the two builds of one file raced.
-own-checks: views-are_top
+# TOP_REVISION=are_top_eco runs them on the ECO revision's layout.
+own-checks: views-$(TOP_REVISION)
 	@status=0; \
 	$(MAKE) --no-print-directory -k reset-sim reset-sim-fails scan-sim scan-sim-fails || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
@@ -95,4 +108,5 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-levels || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks TOP_REVISION=$(ECO_TOP) || status=1; \
 	exit $$status

@@ -169,15 +169,16 @@ also needs Rumur (Debian package `rumur`, `make model-deps`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff` lock, design, bench, coverage and mutant checks of every level, the lane through placement, `signoff --early` on every level and the floorplan check |
+| `make ci` | The test command: `signoff` lock, design, bench, coverage and mutant checks of every level, lock and design of the ECO revision (`are_top_eco`), the lane through placement, `signoff --early` on every level and the floorplan check |
 | `make views-are_lane` (and `are_combine`, `are_top`) | Flow of one level to its GDS and hand-off views in build/LEVEL/views |
 | `make place-are_lane` (and `cts-`, `grt-`, `route-`, `final-`, `gds-`) | Flow of one level through that stage |
 | `make eco-are_top` | The top's timing ECO on its routed database (late clock leaves trimmed, hold chains sized on the routed extraction, repeaters, setup repair, route again) |
-| `make signoff -j3` | Every level from a clean checkout to its views, `signoff run` of each partition as soon as its views stand and then of the top, and the project's own checks with their expected failures (outside CI; the top's stages run on TOP_THREADS, 8) |
-| `make own-checks` | The project's own checks below with their expected failures, on the final layouts |
+| `make signoff -j3` | Every level from a clean checkout to its views, `signoff run` of each partition as soon as its views stand, then of the top and then of the ECO revision, and the project's own checks with their expected failures on both revisions of the top (outside CI; the top's stages run on TOP_THREADS, 8, the ECO's on 4) |
+| `make own-checks` | The project's own checks below with their expected failures, on the final layouts (`TOP_REVISION=are_top_eco` for the ECO revision's top) |
 | `make layout-checks`, `make reset-sim`, `make scan-sim` | The project's own checks on the final layouts (`LAYOUT_CHECK_STAGE=place` or `SIM_STAGE=place` for the placed ones) |
 | `make sdc-views` | Each level's resolved SDC of both modes read by a fresh `sta` with the Liberty files, final netlist and SPEF alone, every port and register pin within 0.1 ps of its slack under the flow's SDC at SS and FF (part of `make layout-checks`) |
 | `make port-slack-are_top` | Worst setup and hold slack of each port group of the routed top at SS and FF, under the flow's SDC or `PORT_SLACK_SDC` |
 | `make bump-sources-current`, `make partition-power-current` | The committed feed points and partition loads against those that the current databases give (run ahead of the top's sign-off) |
 | `make eco-trial` | The top placed and globally routed with `mcast0` and `mcast1` on the east edge |
+| `make are_top_eco` | The ECO revision on the base's routed database, to its GDS and hand-off views in build/are_top_eco/views (`report-are_top_eco`, `signoff-are_top_eco`, `own-checks-are_top_eco`) |
 | `make model` | Murphi models (outside CI) |
