@@ -35,28 +35,29 @@ check_placement -verbose
 # Detailed route
 # The router can stop on a pin that it finds no access point for
 # (DRT-1231), on a net that the ECO did not touch. That net loses its wires
-# as well, and the route runs again.
-proc nets_named_in {message} {
+# as well, and the route runs again. The error's Tcl message holds only its
+# code, so the pins are read from the router's captured output.
+proc nets_named_in {output} {
   set block [ord::get_db_block]
   set nets {}
-  foreach word [regexp -all -inline {[^\s(),]+} $message] {
-    set net [$block findNet $word]
-    if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
-      set inst [$block findInst $inst_name]
-      if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} { set net [[$inst findITerm $pin_name] getNet] }
-    }
-    if {$net ne "NULL" && $net ne "" && [lsearch -exact $nets $net] < 0} { lappend nets $net }
+  foreach {line pin} [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} $output] {
+    if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name pin_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} continue
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net ne "NULL" && $net ni $nets} { lappend nets $net }
   }
   return $nets
 }
 
 for {set attempt 0} 1 {incr attempt} {
-  set failed [catch {
-    detailed_route -droute_end_iter $eco_droute_end_iteration -output_drc $out_dir/reports/6_route_drc.rpt \
-      -output_maze $out_dir/reports/6_route_maze.log -save_guide_updates -verbose 1
-  } message]
+  set route_output ""
+  set command [list detailed_route -droute_end_iter $eco_droute_end_iteration \
+    -output_drc $out_dir/reports/6_route_drc.rpt -output_maze $out_dir/reports/6_route_maze.log \
+    -save_guide_updates -verbose 1]
+  set failed [catch {tee -variable route_output $command} message]
   if {!$failed} break
-  set nets [nets_named_in $message]
+  set nets [nets_named_in $route_output]
   if {![string match *DRT-1231* $message] || ![llength $nets] || $attempt >= $eco_droute_retries} { error $message }
   foreach net $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
