@@ -193,3 +193,69 @@ core_rst_n, stream or multicast traffic      Flits in the engine are lost, the
                                              the engine, tags restart at 0
 reg_rst_n, stream or multicast traffic       No effect on traffic
 ===========================================  =================================
+
+5. Pin Plan
+===========
+
+The top is delivered in two revisions built from one RTL. The base revision
+(``are_top``) is the current stepping's top. The ECO revision
+(``are_top_eco``) is the next stepping's, which moves ``mcast0`` and
+``mcast1`` to the east edge and keeps every other pin. Both dies are
+596.160 x 97.200 um. Positions are pin centres in um, measured along the
+edge from the die's west corner on the north and south edges and from its
+south corner on the west and east edges. Pins on M5 are vertical and pins on
+M4 horizontal, each at the die edge. The tables were generated from the
+final databases by ``make pin-tables`` (flow/pin_table.tcl), which gives
+each run of pins its edge, layer, the pins at its low and high ends, the
+order of its bus bits along the edge, its span and its pitch.
+
+5.1 Base revision
+-----------------
+
+The base revision's pins are placed as the table gives them. Within a
+stream or multicast run the valid pin is at the low end, the flit bits
+follow in ascending order and the credit pin is at the high end.
+
+==========  =====  =====  =====  ==============  ===============  =========  ==================  =============
+Pins        Count  Edge   Layer  Low end         High end         Bit order  Span (um)           Pitch (um)
+==========  =====  =====  =====  ==============  ===============  =========  ==================  =============
+core_clk    1      south  M5     core_clk        core_clk                    297.564
+core_rst_n  1      south  M5     core_rst_n      core_rst_n                  298.572
+mcast0      130    north  M5     mcast0_valid    mcast0_credit    ascending  149.484 to 186.636  0.288
+mcast1      130    north  M5     mcast1_valid    mcast1_credit    ascending  409.500 to 446.652  0.288
+mcast2      130    south  M5     mcast2_valid    mcast2_credit    ascending  149.484 to 186.636  0.288
+mcast3      130    south  M5     mcast3_valid    mcast3_credit    ascending  409.500 to 446.652  0.288
+reg_*       79     west   M4     reg_clk         reg_rdata[31]    ascending  45.996 to 84.012    0.487 average
+scan_*      49     west   M4     scan_en         scan_out[23]     ascending  3.996 to 39.996     0.750 average
+stream00    66     north  M5     stream00_valid  stream00_credit  ascending  61.212 to 79.932    0.288
+stream01    66     north  M5     stream01_valid  stream01_credit  ascending  126.204 to 144.924  0.288
+stream02    66     north  M5     stream02_valid  stream02_credit  ascending  191.196 to 209.916  0.288 average
+stream03    66     north  M5     stream03_valid  stream03_credit  ascending  256.236 to 274.956  0.288
+stream04    66     north  M5     stream04_valid  stream04_credit  ascending  321.228 to 339.948  0.288
+stream05    66     north  M5     stream05_valid  stream05_credit  ascending  386.220 to 404.940  0.288
+stream06    66     north  M5     stream06_valid  stream06_credit  ascending  451.212 to 469.932  0.288
+stream07    66     north  M5     stream07_valid  stream07_credit  ascending  516.204 to 534.924  0.288
+stream08    66     south  M5     stream08_valid  stream08_credit  ascending  61.212 to 79.932    0.288
+stream09    66     south  M5     stream09_valid  stream09_credit  ascending  126.204 to 144.924  0.288
+stream10    66     south  M5     stream10_valid  stream10_credit  ascending  191.196 to 209.916  0.288 average
+stream11    66     south  M5     stream11_valid  stream11_credit  ascending  256.236 to 274.956  0.288
+stream12    66     south  M5     stream12_valid  stream12_credit  ascending  321.228 to 339.948  0.288
+stream13    66     south  M5     stream13_valid  stream13_credit  ascending  386.220 to 404.940  0.288
+stream14    66     south  M5     stream14_valid  stream14_credit  ascending  451.212 to 469.932  0.288
+stream15    66     south  M5     stream15_valid  stream15_credit  ascending  516.204 to 534.924  0.288
+==========  =====  =====  =====  ==============  ===============  =========  ==================  =============
+
+5.2 ECO revision
+----------------
+
+The ECO revision differs from the base only in the runs of the table.
+Both runs are centred on the die's middle height, ``mcast0`` to the north,
+with 1.008 um between the facing end pins, and keep the base's order within
+the run.
+
+======  =====  ====  =====  ============  =============  =========  ================  ==========
+Pins    Count  Edge  Layer  Low end       High end       Bit order  Span (um)         Pitch (um)
+======  =====  ====  =====  ============  =============  =========  ================  ==========
+mcast0  130    east  M4     mcast0_valid  mcast0_credit  ascending  49.116 to 86.268  0.288
+mcast1  130    east  M4     mcast1_valid  mcast1_credit  ascending  10.956 to 48.108  0.288
+======  =====  ====  =====  ============  =============  =========  ================  ==========
