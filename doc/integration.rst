@@ -134,3 +134,37 @@ keeps or inverts the data that it shifts. The scan check (``make
 scan-sim``) prints each chain's length and whether it inverts, for the
 layout at hand. Every ``scan_out`` reads 0 while ``scan_en`` is 0, so the
 outputs are quiet in the functional mode.
+
+8. Revisions
+============
+
+The top is delivered in two revisions from one RTL and one netlist
+function. The current stepping uses the base revision (``are_top``), and
+the next stepping uses the ECO revision (``are_top_eco``), which ``make
+are_top_eco`` builds from the base's routed database. The partitions are
+the same in both. The table gives what differs.
+
+=========================  ==============================  ==============================
+Item                       are_top                         are_top_eco
+=========================  ==============================  ==============================
+mcast0, mcast1 pins        north edge, M5                  east edge, M4 (interface,
+                                                           section 5.2)
+Stream budget outside      375 ps                          470 ps
+Multicast budget outside   375 ps                          470 ps
+Register and scan budgets  as in section 6                 unchanged
+Clock tree                 built by the flow               the base's, unchanged in
+                                                           cells, places and sinks
+Views folder               build/are_top/views             build/are_top_eco/views
+Constraints                are_top.func.sdc,               are_top_eco.func.sdc,
+                           are_top.shift.sdc               are_top_eco.shift.sdc
+Sign-off configuration     signoff/are_top.toml            signoff/are_top_eco.toml
+=========================  ==============================  ==============================
+
+The ECO revision's views keep the base's file names (are_top.gds,
+are_top.lef, are_top_SS.lib and so on), since the module is ``are_top`` in
+both, so the two folders must not be mixed. The die, outline, supply pins
+and feed points are the same in both revisions, and so is the power feed of
+section 4. The multicast ports 0 and 1 of the ECO revision are driven from
+the same output registers beside the combine as in the base, through
+repeaters along the strip to the east edge, so their flits and credits
+have the base's cycle timing at the ports.
