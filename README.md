@@ -121,13 +121,14 @@ Open:
 - The placed floorplan check holds a partition between its final target
   and 5 points under it, since the tree and its hold repair add about 3.5
   points after placement.
-- The ECO revision's scripts (flow/eco_top_*.tcl and flow/Makefile.eco_top,
-  constraints/are_top_eco.*, signoff/are_top_eco.*) have landed, but the
-  Makefile does not include them yet and they have not been signed off.
-  Their first run, on the tenth pass's routed base with `mcast0` still in
-  the combine's west gap, routed with no marker and read -28.1 ps of setup
-  at SS on the moved outputs (373 ps after clock-to-output). They are to
-  run on the base of the east-gap floorplan.
+- The ECO revision (`are_top_eco`) is built by `make are_top_eco` and
+  covered by `make signoff` and CI. Run on the clean run's base
+  (runs/eco_top.rst), it added 500 buffers and moved 10 tie cells (510 of
+  the 1,500 allowed), left the clock tree, logic and outline unchanged,
+  routed with no marker and meets the 470 ps budgets (moved outputs +8.8 ps
+  at SS). Its sign-off reads FAIL on 8 band buffers' input slew (up to
+  0.426 ns), on the base's stream06 hold miss and clock slew, and on the
+  missing record row, and DRC and mutants have not run on it.
 - Two mutants survive: an inverted clock on one entry of a lane level-2
   queue, which is never read in the cycle it is written, and a lost reset on
   the combine's staging credit output, which the specification's minimum
