@@ -15,7 +15,7 @@ branch.
 ========
 
 The table gives what each step changed. Counts are the scripts' own, on
-the run at commit @ROUTE_COMMIT@.
+the run at commit fbdf723.
 
 =================  ===========================================================
 Step               Change
