@@ -200,7 +200,81 @@ Resolved SDC views         pass    are_top_eco.func.sdc and .shift.sdc,
 Every bad input failed as expected inside the same command, with the
 revision's folders (build/laycheck_eco, build/simcheck_eco).
 
-6. Failed or unchecked
+6. Spacing of the long stages
+=============================
+
+The eight band buffers that miss the slew limit end the eight stages that
+the detailed route set between two other stages on adjacent M6 tracks for
+their whole 225 um. Of the 250 stages over ``u_lane2`` and ``u_lane3``,
+180 have no neighbour on an adjacent track, 62 have one and these 8 have
+two. A fit of every stage's extracted coupling against the length that
+its neighbours run beside it gives about 0.10 fF/um for a neighbour on the
+adjacent track and 0.025 fF/um for one two tracks away. No base net uses
+M6 there between the strap pairs, so the stages hold 250 of about 940 free
+tracks. The table gives the stages' extracted loads from the final SPEF
+and their band buffers' input slews at SS, grouped by the number of
+adjacent neighbours. The slews were read in OpenSTA for 168 of the 250
+band buffers, and the eight failing ones are the sign-off's figures.
+
+===================  ======  ============  =============  ==============
+Adjacent neighbours  Stages  Load (fF)     Coupling (fF)  Slew (ns)
+===================  ======  ============  =============  ==============
+none                 180     24.2 to 37.9  6.5 median     0.092 to 0.177
+one                  62      42.4 to 48.4  30.7 median    0.239 to 0.284
+two                  8       60.6 to 63.7  53.1 median    0.386 to 0.426
+===================  ======  ============  =============  ==============
+
+A rule of twice the minimum spacing on M6 (``eco_stage``) was then given
+to the 250 stages in the route step alone, after the last incremental
+global route, so that no two stages could share adjacent tracks. The
+global route kept its guides without the rule. The route ran at 4 threads
+on the same 5_hold database and stopped once on the same scan enable pin
+as before (section 2). The table compares the router's first pass after
+that stop with the run of record.
+
+=====================  ===========================  ===========================
+First pass             Run of record                With rule ``eco_stage``
+=====================  ===========================  ===========================
+20% of the workers     7 min 34 s, 0 violations     14 min 3 s, 0 violations
+30%                    11 min 14 s, 268 violations  26 min 57 s, 1,460 violations
+40%                    14 min 18 s, 268 violations  31 min 2 s, 1,460 violations
+50%                    17 min 55 s, 268 violations  not reached after 47 min
+100%                   34 min 52 s, 472 violations  not reached
+=====================  ===========================  ===========================
+
+The workers between 10% and 30% took three times as long and left five
+times the violations, while the first 10% ran at the same pace. Another
+route shared the machine throughout, so the time most likely went into
+the stages' corridor rather than into the machine's load. The incremental global routes put up to four stages into one
+row of global routing cells (0.57 um, about nine M6 tracks), and the rows
+beside it often hold as many. Under the rule four stages need seven of
+those tracks and a free track toward each neighbouring row, so the router
+has to leave its guides. The route would not have ended in time for a
+sign-off, so it was stopped 47 minutes into the pass, and the build folder
+was left with the run of record's route. The rule is not part of this
+branch.
+
+The crowding starts at the gap buffers. The legalizer set the 250 gap
+buffers in the combine's east gap mostly one to a cell row, but 13 rows
+hold two or three and several buffers stand beside a strap pair, and each
+stage runs at its buffer's height (0.07 um off at the median). Four stages
+whose buffers share the rows at 36.99 and 37.26 um (``mcast1_flit[64]``,
+``[65]``, ``[90]``, ``[91]``) run on four adjacent tracks from 37.136 to
+37.328 um, and ``mcast0_flit[41]``, whose buffer stands under the strap
+pair at 61.2 um, runs beside ``[39]`` and ``[40]`` below it.
+
+A third attempt lowered the M6 capacity over ``u_lane2`` and ``u_lane3``
+to a third in the repeater step's global route, in a scratch folder, so
+that the guides would leave room for the rule. Its incremental global
+route had not ended after more than 6 minutes and was stopped. Any rule or
+capacity cut in that corridor therefore needs the stages spread first, at
+their buffers. A next attempt should place the gap and band buffers one to
+a cell row and off the strap pairs, then give the detailed route the
+spacing rule. Upsizing either buffer of a stage does not help, because the
+driver's output slew is 15 to 16 ps and the far end's slew is set by the
+wire (about 2.9 kohm and 61 fF).
+
+7. Failed or unchecked
 ======================
 
 - DRC and mutants were not run on the revision (section 4). The revision
@@ -208,9 +282,11 @@ revision's folders (build/laycheck_eco, build/simcheck_eco).
 - Eight stages miss the slew limit, and ``mcast1_flit[65]`` keeps only
   8.8 ps of setup slack at SS in the sign-off. A rule of twice the minimum
   spacing on M6 and M7 for the stages between buffers was tried on the same
-  base in a scratch folder: its incremental global route had not finished
+  base in a scratch folder. Its incremental global route had not finished
   after 40 minutes on one thread, where the plain route takes about one,
-  so it was stopped, and it is not part of this branch.
+  so it was stopped. The same rule on M6 in the detailed route alone was
+  stopped in the router's first pass (section 6). Neither is part of this
+  branch, and no sign-off was run on either.
 - The hold miss at FF on stream06, the clock slew at TT and the flat clock
   insertion are the base's and stand in signoff/pending for ``are_top``;
   the revision's own run adds 2.0 ps to the hold miss (section 4).
