@@ -284,9 +284,10 @@ wire (about 2.9 kohm and 61 fF).
   spacing on M6 and M7 for the stages between buffers was tried on the same
   base in a scratch folder. Its incremental global route had not finished
   after 40 minutes on one thread, where the plain route takes about one,
-  so it was stopped. The same rule on M6 in the detailed route alone was
-  stopped in the router's first pass (section 6). Neither is part of this
-  branch, and no sign-off was run on either.
+  so it was stopped. The same rule on M6 in the detailed route alone, and
+  a cut of the M6 capacity over the two lanes in the global route, were
+  stopped as well (section 6). None of them is part of this branch, and no
+  sign-off was run on any.
 - The hold miss at FF on stream06, the clock slew at TT and the flat clock
   insertion are the base's and stand in signoff/pending for ``are_top``;
   the revision's own run adds 2.0 ps to the hold miss (section 4).
