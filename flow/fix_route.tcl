@@ -12,11 +12,10 @@ set block [ord::get_db_block]
 
 # Detailed route
 # Every signal net is routed again on its guides: the unchanged nets on the
-# ECO stage's, the changed ones on the fix stage's global route. Routed
-# with only the changed nets' wires removed, the router stopped on the scan
-# enable of mcast1_flit[41], beside the combine's east edge, which it found
-# no access point for (DRT-1231), and with that net's wires removed as well
-# it counted half a million markers in its first iteration.
+# ECO stage's, the changed ones on the fix stage's global route. The placed
+# database has lost the router's patches to the extraction of the fix
+# step, and with only the changed nets' wires removed the router counted
+# half a million markers in its first iteration.
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -25,7 +24,9 @@ detailed_route -droute_end_iter $fix_droute_end_iteration -output_drc $out_dir/r
   -save_guide_updates -verbose 1
 check_antennas -report_file $out_dir/reports/8_fix_antenna.rpt
 
+# The database goes out before extraction, which drops the router's patches:
+# written after it, the sign-off counted 14,886 minimum-area markers on M2.
+write_db $out_dir/8_fix.odb
+
 read_routed_parasitics 8_fix_after
 report_state after
-
-write_db $out_dir/8_fix.odb
