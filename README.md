@@ -13,10 +13,13 @@ hardened levels: `are_lane` (placed four times), `are_combine` and `are_top`.
 
 ## Status
 
-The base revision on the east-gap floorplan was rebuilt and signed off by
-one `make signoff -j3` from a clean clone of commit c0b2eca in an empty
-build folder (runs/clean_run_base.rst, 5 hours 5 minutes). It is not yet
-closed: no level reads SIGNOFF PASS.
+The base revision is not yet closed: no level reads SIGNOFF PASS. The
+last clean `make signoff -j3` ran from a clean clone of commit c0b2eca in
+an empty build folder (runs/clean_run_base.rst, 5 hours 5 minutes). The
+top has since gained a fix stage on its routed database (flow/fix.tcl,
+runs/fix_stage.rst) and the ECO corridor east of the combine's east gap,
+which have been run and signed off only in an incremental build (section
+below), not yet in a clean run.
 
 - The lane and the combine rebuilt to the tenth pass's netlists and read
   **SIGNOFF OPEN**: every check of the sign-off that runs passes, the
@@ -24,18 +27,21 @@ closed: no level reads SIGNOFF PASS.
   the sign-off refuses the locked SRAM adder of -2.87 mW ("must be a macro
   of the layout, with a power above zero"). Both stand in signoff/pending
   with reasons starting 'tool:', and the project's own static-drop check
-  stands in for them. The top's levels check then reads open as well.
-- The top reads SIGNOFF FAIL. Its static drop now passes (1.60% against
-  2.25%, every SRAM at 3 mW and the feed points of the current die), as do
-  DRC on the windows drawn, LVS, the proofs, the bench and gate-level runs,
-  power, port skew and the outline goal. It misses by small margins:
-  8 router markers after the ECO stage's route, setup by 5.1 ps at SS on
-  two far reset copies, hold by 10.2 ps at FF on five stream inputs, data
-  slew on two pins (0.3247 against 0.32 ns) and clock slew at TT on one
-  register-block gate (64.96 against 60 ps). Each is listed in
-  signoff/pending with its cause as far as it has been read. One of the
-  markers is a short with the ECO's M6 corridor over the combine's east
-  gap, which commit 5ddf62d moves east of the gap.
+  stands in for them. The top's levels check then reads open as well. The
+  refusal was seen again in this session's retry (signoff 1.6d).
+- In the clean run the top read SIGNOFF FAIL on small misses: 8 router
+  markers, setup by 5.1 ps at SS on two far reset copies, hold by 10.2 ps
+  at FF on five stream inputs, data slew on two pins and clock slew at TT
+  behind one register-block gate. The fix stage closes these on the routed
+  top (SLVT twins for the setup path and the slew drivers, 61 hold chains,
+  a new detailed route), and the corridor no longer crosses the gap.
+  In an incremental build of commit 9687214 (the clean run's partitions,
+  the top rebuilt from its grid at 8 threads) the top's sign-off passes
+  routing with no marker, setup (+30.4 ps at SS), hold at every corner
+  (+10.8 ps at FF), data and clock slew, port skew, LVS, the static drop,
+  power, the proofs, the bench and gate-level runs and the mutants. Flat
+  timing and the own clock check (insertion at most 459.6 ps against
+  460 ps) pass as well. DRC passes on the 120 of 600 windows drawn. Clock slew at TT reads 59.33 ps against 60 ps and port skew 40.6 ps against 46.9 ps, both with little margin. The top reads SIGNOFF FAIL only on its record item, whose figures are the clean run's, and open on levels. This is not yet a clean run.
 
 Most of the top's earlier static drop came from a feed-point table written
 for an older, narrower die, and the rest from the SRAM power
@@ -56,11 +62,11 @@ figures are the tenth pass's unless marked.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 0.9375 ns | lane +26.0 ps, combine +12.6 ps, top -5.1 ps (two reset copies; tenth pass +17.1 ps) | `signoff run`, both modes |
-| Hold at SS, TT and FF | met | lane +4.3 ps, combine +4.3 ps at FF; top +7.5 ps (SS), -0.8 ps (TT), -10.2 ps (FF, five stream inputs) | `signoff run` |
-| Port-register skew | 5% of the period (46.9 ps) | lane 22.7 ps, combine 14.1 ps, top 32.3 ps | `signoff run`, clocks |
-| Clock insertion and skew | at most 460 ps at SS, port registers within 50 ps of the mean (specification, section 8) | 366.6 to 462.4 ps across all 25,096 registers at SS (mean 429.2 ps), over by 2.4 ps; 1,556 port registers within -46.3 ps at SS and -23.0 ps at FF; SRAM clock pins 31.5 ps ahead at SS and 17.9 ps at FF | `make clock-tree` (flat) |
-| Clock slew at TT | 60 ps | lane 37.2 ps, combine 43.0 ps; top 64.96 ps on 15 pins of one register-block gate (tenth pass 55.0 ps) | `signoff run`, clocks |
+| Core clock, setup at SS | 0.9375 ns | lane +26.0 ps, combine +12.6 ps, top -5.1 ps (clean run, two reset copies); top +30.4 ps after the fix stage (incremental build of 9687214) | `signoff run`, both modes |
+| Hold at SS, TT and FF | met | lane +4.3 ps, combine +4.3 ps at FF; top -10.2 ps at FF in the clean run (five stream inputs); after the fix stage +25.3 ps (SS), +17.7 ps (TT), +10.8 ps (FF) (incremental build of 9687214) | `signoff run` |
+| Port-register skew | 5% of the period (46.9 ps) | lane 22.7 ps, combine 14.1 ps, top 32.3 ps in the clean run, 40.6 ps after the fix stage (incremental build of 9687214) | `signoff run`, clocks |
+| Clock insertion and skew | at most 460 ps at SS, port registers within 50 ps of the mean (specification, section 8) | clean run: 366.6 to 462.4 ps across all 25,096 registers at SS (mean 429.2 ps), over by 2.4 ps; after the fix stage (incremental build of 9687214): 366.2 to 459.6 ps (mean 425.2 ps), 1,556 port registers within -42.6 ps at SS and -23.5 ps at FF | `make clock-tree` (flat) |
+| Clock slew at TT | 60 ps | lane 37.2 ps, combine 43.0 ps; top 64.96 ps on 15 pins of one register-block gate in the clean run, 59.33 ps after the fix stage (incremental build of 9687214) | `signoff run`, clocks |
 | Throughput | 1.0 pair per cycle | 1.0000 | bench run `workload` |
 | Credit return | at most 6 cycles from the read | 1 cycle by design; 7 cycles from flit on the pins to its credit | spec 9.4, bench run `smallest` |
 | Coverage | 90% of lines and branches | 100% (554 of 554 lines, 251 of 251 branches at the top) | `signoff --only coverage`, in CI |
@@ -71,11 +77,11 @@ figures are the tenth pass's unless marked.
 | Plain channels | at most 12 um | 2.16 um between lanes, 10.24 um east reserve; the combine's 18.576 and 18.600 um gaps hold the multicast ports | `make utilization` |
 | Static IR drop | 3% per rail; partition 0.75%, top 2.25% | `signoff`, every SRAM at 3 mW and the feed points of the current die: top 1.60%; own check: lane 0.422% (VDD) and 0.371% (VSS), combine 0.352% and 0.403%, top 1.603% and 1.575%; the partitions' sign-off does not run (tool) | `signoff run`, `make ir-drop` |
 | Power at SS | | lane 17.11 mW, combine 12.55 mW, whole engine 88.47 mW, every SRAM at 3 mW | workload on the final netlists, signoff/are_top.partition_power.toml |
-| DRC, LVS, routing | clean | lane and combine pass; top: DRC passes on the 120 of 600 windows that the deck drew, LVS passes, 8 router markers after the ECO stage's route (tenth pass none) | `signoff run` |
+| DRC, LVS, routing | clean | lane and combine pass; top in the clean run: DRC passes on the 120 of 600 windows that the deck drew, LVS passes, 8 router markers after the ECO stage's route; after the fix stage (incremental build of 9687214): no router marker, LVS passes, DRC passes on the 120 of 600 windows drawn | `signoff run` |
 | Routing layers | partitions to M5, top to M7 | partitions M2 to M5, top M2 to M7 | `signoff run`, routing |
-| Size | lane 21,000, combine 18,000, top 13,000 | 23,004 and 19,880 placed cells on the derived outlines; top 23,101 with the ECO stage's cells | final layouts |
+| Size | lane 21,000, combine 18,000, top 13,000 | 23,004 and 19,880 placed cells on the derived outlines; top 23,101 with the ECO stage's cells in the clean run, 23,451 after the fix stage | final layouts |
 | Outline | strip of about 6:1 | 596.160 x 97.2 um (6.13:1) | spec 7.1 and 7.2 |
-| Sign-off | SIGNOFF PASS at every level | lane and combine SIGNOFF OPEN (power and IR, tool rows); top SIGNOFF FAIL on routing, slack, clocks, electrical and record, open on levels | `signoff run`, signoff/pending |
+| Sign-off | SIGNOFF PASS at every level | lane and combine SIGNOFF OPEN (power and IR, tool rows); top SIGNOFF FAIL in the clean run on routing, slack, clocks, electrical and record, open on levels; after the fix stage (incremental build of 9687214) SIGNOFF FAIL on the record item alone (its figures are the clean run's) and on four pending rows since removed, open on levels | `signoff run`, signoff/pending |
 
 ## What is closed and what is open
 
@@ -110,14 +116,18 @@ Open:
   partitions' power and static-drop checks do not run (signoff/pending,
   reasons starting 'tool:') and no level reads SIGNOFF PASS. The own
   static-drop check passes at every level with each SRAM at 3 mW.
-- The top of the clean run of c0b2eca misses: 8 router markers, setup by
-  5.1 ps (two reset copies 530 um from their synchronizer), hold by 10.2 ps
-  at FF (five stream inputs), data slew on two pins, clock slew at TT on one
-  register-block gate (64.96 ps), and the flat clock insertion by 2.4 ps
-  (462.4 ps against 460 ps). Flat timing reads the same setup miss and
-  -0.7 ps of hold at FF. A scripted fix on the routed database is still to
-  be written, and the corridor change of commit 5ddf62d is still to be
-  proved in a route.
+- The top of the clean run of c0b2eca missed by small margins (8 router
+  markers, setup, hold at FF, data and clock slew, and the flat insertion
+  by 2.4 ps). The fix stage (runs/fix_stage.rst) and the corridor east of
+  the gap close every one of them in an incremental build of commit
+  9687214, but a clean `make signoff` with them has not yet run, so the
+  base revision is not closed. The stage routes every net again (about
+  55 minutes at 8 threads), because its own extraction drops the ECO
+  stage's patches from the database that it edits; routing only the
+  changed nets stopped on a pin without an access point. The flat
+  insertion meets its limit by only 0.4 ps.
+- The ECO revision has run only on the clean run's base (c0b2eca), not
+  yet on the base with the fix stage.
 - The placed floorplan check holds a partition between its final target
   and 5 points under it, since the tree and its hold repair add about 3.5
   points after placement.
