@@ -114,11 +114,21 @@ the reset copies meet with the SLVT repeaters. Before the stage, the flow
 read the reset path 7.3 ps worse than in the clean run, so the route of
 that path differs between the two builds. The sign-off's items::
 
-    PASS  routing      (pending row only, since removed)
-    PASS  slack, electrical, clocks  (pending rows only, since removed)
+    FAIL  electrical   13 of 14 items passed, 129 s
+            fail pending/*: nothing fails under the pending row are_top:electrical: remove the row
+    FAIL  slack        42 of 43 items passed, 129 s
+            fail pending/*: nothing fails under the pending row are_top:slack: remove the row
+    FAIL  routing      6 of 7 items passed, 756 s
+            fail pending/*: nothing fails under the pending row are_top:routing: remove the row
+    FAIL  clocks       16 of 17 items passed, 854 s
+            fail pending/*: nothing fails under the pending row are_top:clocks: remove the row
+    PASS  ir           2 of 2 items passed, 1099 s
+    PASS  lvs          7 of 7 items passed, 1398 s
+    PASS  mutants      2 of 2 items passed, 1996 s
     PASS  drc          3 of 3 items passed, 3264 s
-    PASS  ir           1.6022 % (at most 2.25), 10.1 mV at u_lane3 (531.312, 48.576)
-    FAIL  record       hold_slack_ns: 0.010778, recorded as -0.010179 (within 0.0187)
+    FAIL  record       17 of 19 items passed, 0 s
+            fail hold_slack_ns: 0.010778, recorded as -0.010179 (within 0.0187)
+            fail setup_slack_ns: 0.030394, recorded as -0.005101 (within 0.0187)
     SIGNOFF FAIL are_top (not signed off): 24 passed; failed: routing, slack, clocks, electrical, record; open: levels
 
 The four checks routing, slack, clocks and electrical failed only on the
