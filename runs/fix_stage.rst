@@ -143,7 +143,7 @@ and FF in both modes; the clock tree's insertion is 366.2 to 459.6 ps at
 SS (mean 425.2 ps, limit 460 ps) with port registers within -42.6 ps at SS
 and -23.5 ps at FF; the scan flush passes through all 24 chains;
 utilization and the SLVT share (7.0% at the top, 16.7% overall) pass; the
-feed points and partition loads are current; the own static drop reads 1.603% at the top; the resolved SDC views and every bad input were still running when this record was written.
+feed points and partition loads are current; the own static drop reads 1.603% at the top; the resolved SDC views pass. ``make own-checks`` ended with status 0, and each of its 13 bad inputs failed as expected.
 
 4. Not done
 ===========
