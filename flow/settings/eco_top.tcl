@@ -22,19 +22,25 @@ set moved_mcast_pins(1) [list east [expr {$moved_mcast_middle - $moved_mcast_off
 # Repeaters
 # Each moved net gets a buffer at the end of its register's gap, a station
 # in every further gap with rows that lies more than the station spacing
-# from the buffer before it, and a buffer in the east band, all at one
-# height near its pin's. Between the combine's east gap and the band there
+# from the buffer before it, and a buffer in the east band, all in one cell
+# row of its own. Between the combine's east gap and the band there
 # are no rows, so the last stage runs about 225 um on M6 over u_lane2 and
 # u_lane3.
 set eco_station_buffer     BUFx12f_ASAP7_75t_L
 set eco_output_buffer      BUFx4_ASAP7_75t_L
 set eco_input_buffer       BUFx12f_ASAP7_75t_L
 set eco_station_spacing_um 60.0
+# Narrower buffers, widest first, for a row whose free places are too short
+set eco_fallback_buffers   {BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+                            BUFx4_ASAP7_75t_L}
 
-# Each buffer stands this far inside its gap's rows, and a stage this far
-# from the edges of the M6 strap pairs.
+# Each buffer stands this far inside its gap's rows. A stage's M6 wire keeps
+# the clearance from the strap pairs (the minimum spacing and half the
+# wire's width), and a row serves a stage when its largest part off the
+# pairs holds the free height (two M6 tracks).
 set eco_station_inset_um   2.0
-set eco_strap_clearance_um 0.1
+set eco_strap_clearance_um 0.048
+set eco_stage_free_um      0.128
 
 # Global route of the changed nets
 # Each step's changed nets are routed incrementally with the timing-critical
