@@ -46,3 +46,17 @@ are_top,setup_slack_ns,-0.005101
 are_top,synth_cells,13807
 are_top,timed_endpoints,21912
 are_top,wire_length_um,439891
+are_top_eco,bench_cycles,22936
+are_top_eco,bench_pairs_per_cycle,1
+are_top_eco,bench_reg_ack_cycles,6
+are_top_eco,bench_stream_credit_cycles,7
+are_top_eco,cell_area_um2,3711.4
+are_top_eco,core_area_um2,57520.4
+are_top_eco,die_area_um2,57946.8
+are_top_eco,eco_instances,510
+are_top_eco,hold_slack_ns,0.007908
+are_top_eco,period_ns,0.9375
+are_top_eco,power_mw,88.3554
+are_top_eco,setup_slack_ns,0.030394
+are_top_eco,synth_cells,13807
+are_top_eco,wire_length_um,449501
