@@ -81,3 +81,4 @@ clean_c0b2eca,are_top,9_final,-5.1,-7.4,-10.2,0,8,3732.1,23101,clean_run_base.rs
 eco_top_c0b2eca,are_top_eco,9_final,7.3,,-12.2,0,0,3682.2,22657,eco_top.rst
 fix_incr_9687214,are_top,9_final,0.0,0.0,10.8,0,0,3762.6,23451,fix_stage.rst
 eco_rows_9687214,are_top_eco,9_final,30.4,,7.9,0,0,3711.4,,eco_top_rows.rst
+clean_43d0d4b,are_top,9_final,29.4,,10.9,0,0,3761.3,,clean_run_43d0d4b.rst
