@@ -14,34 +14,26 @@ hardened levels: `are_lane` (placed four times), `are_combine` and `are_top`.
 ## Status
 
 The base revision is not yet closed: no level reads SIGNOFF PASS. The
-last clean `make signoff -j3` ran from a clean clone of commit c0b2eca in
-an empty build folder (runs/clean_run_base.rst, 5 hours 5 minutes). The
-top has since gained a fix stage on its routed database (flow/fix.tcl,
-runs/fix_stage.rst) and the ECO corridor east of the combine's east gap,
-which have been run and signed off only in an incremental build (section
-below), not yet in a clean run.
+latest clean `make signoff -j3` ran from a clean clone of commit 43d0d4b
+in an empty build folder (runs/clean_run_43d0d4b.rst). In it the lane and
+the combine read SIGNOFF OPEN (power and static drop do not run: the
+sign-off refuses the locked SRAM adder of -2.87 mW, tool rows in
+signoff/pending, retried again with signoff 1.6d), and the base top passes
+every check of the sign-off that runs, DRC and mutants included (setup
++29.4 ps at SS, hold +10.9 ps at FF, clock slew 59.745 ps at TT, port skew
+43.1 ps, static drop 1.602%), but reads FAIL on its record item, whose
+committed figures were still those of the run before the fix stage. The
+project's own clock check failed in that run on its port-register item
+(-52.3 ps against 50 ps), listed in signoff/pending.
 
-- The lane and the combine rebuilt to the tenth pass's netlists and read
-  **SIGNOFF OPEN**: every check of the sign-off that runs passes, the
-  outline goals among them, and power and static drop do not run, because
-  the sign-off refuses the locked SRAM adder of -2.87 mW ("must be a macro
-  of the layout, with a power above zero"). Both stand in signoff/pending
-  with reasons starting 'tool:', and the project's own static-drop check
-  stands in for them. The top's levels check then reads open as well. The
-  refusal was seen again in this session's retry (signoff 1.6d).
-- In the clean run the top read SIGNOFF FAIL on small misses: 8 router
-  markers, setup by 5.1 ps at SS on two far reset copies, hold by 10.2 ps
-  at FF on five stream inputs, data slew on two pins and clock slew at TT
-  behind one register-block gate. The fix stage closes these on the routed
-  top (SLVT twins for the setup path and the slew drivers, 61 hold chains,
-  a new detailed route), and the corridor no longer crosses the gap.
-  In an incremental build of commit 9687214 (the clean run's partitions,
-  the top rebuilt from its grid at 8 threads) the top's sign-off passes
-  routing with no marker, setup (+30.4 ps at SS), hold at every corner
-  (+10.8 ps at FF), data and clock slew, port skew, LVS, the static drop,
-  power, the proofs, the bench and gate-level runs and the mutants. Flat
-  timing and the own clock check (insertion at most 459.6 ps against
-  460 ps) pass as well. DRC passes on the 120 of 600 windows drawn. Clock slew at TT reads 59.33 ps against 60 ps and port skew 40.6 ps against 46.9 ps, both with little margin. The top reads SIGNOFF FAIL only on its record item, whose figures are the clean run's, and open on levels. This is not yet a clean run.
+The ECO revision now places every moved net's buffers in a cell row of its
+own (runs/eco_top_rows.rst). On the fix-stage base of the incremental
+build of 9687214 its sign-off passes every check that runs, DRC and
+mutants included (worst band-buffer slew 0.3016 ns, moved outputs +87.6 ps
+at SS, hold +7.9 ps at FF, 510 of 1,500 instances), its own checks pass,
+and its record rows are committed. The clean run above still used the
+earlier ECO scripts, so release 1.0 needs a clean run of both revisions
+from one commit after 39e05a4.
 
 Most of the top's earlier static drop came from a feed-point table written
 for an older, narrower die, and the rest from the SRAM power
