@@ -103,7 +103,8 @@ testbench (``+test=NAME``).
      - Hold buffers on SRAM inputs at FF are planned and counted in the area.
        Each SRAM's clock pins hang on a buffer of their own, so that their
        load does not delay the register branches beside them.
-     - Hold slack at FF in the lane and combine sign-off runs
+     - Hold slack at FF in the lane and combine sign-off runs, an estimate
+       on the SRAM's typical-only view (specification, section 9.1)
    * - R10
      - An end marker takes an issue slot and the barrier drains the tree, so
        a window across a round end gives less than 1.0 pair per cycle.

@@ -14,10 +14,20 @@ each partition's into its own build folder. The table lists them.
 ========================  =====================================================
 File                      Contents
 ========================  =====================================================
-are_top.gds               Layout, with the partitions' and cells' layouts
+are_top.gds               Layout, with the partitions' and cells' layouts.
+                          The 18 SRAM instances (fakeregfile_128x64, four in
+                          each lane and two in the combine) are empty cells,
+                          because the kit has no layout for them; they must be
+                          replaced by the memory's own layout, and no DRC or
+                          LVS run has seen it.
 are_top.lef               Abstract, pins on M4 and M5, every used layer blocked
 are_top_SS.lib, _FF, _TT  Timing model of each corner, each written in a
-                          session of its own from an SDC without driving cells
+                          session of its own from an SDC without driving cells.
+                          The SRAM view is typical only (0.7 V, 25 C) and
+                          is timed at SS and FF with 10% each way on its
+                          delays and none on its setup and hold. No port path
+                          of a model passes an SRAM, but every slack inside a
+                          level that does is an estimate.
 are_top_clock_SS.tcl      Mean clock insertion of the registers at each corner
 (and _FF, _TT)
 are_top.v                 Netlist, without fill, decap and taps

@@ -107,7 +107,9 @@ the next.
 Addresses are word addresses on ``reg_addr``. An address not in the table
 reads as zero and ignores writes. Bits not listed read as zero.
 MCAST_STATUSn returns the count and tag as they stood one core clock cycle
-before the read samples them; a port at rest reads its exact state.
+before the read samples them; a port at rest reads its exact state. The count
+rises on the edge that drives a flit onto ``mcastN_valid`` and falls on the
+edge after the one that samples its credit.
 
 =======  ===============  ======  ==========  ==================================
 Addr     Name             Access  Reset       Fields
@@ -135,7 +137,10 @@ the current round while one is active, else of the next one.
 --------------
 
 A register access takes effect in the core cycle in which the core performs
-it. Where it meets a hardware update, the outcome is given in the table.
+it. An accepted flit is counted, and a FULL or WINDOW drop raises its flag, on
+the fourth rising core edge after the edge that samples the flit at the pins.
+A read and a write are performed at the same point of their transfer. Where
+an access meets a hardware update, the outcome is given in the table.
 
 =============================================  ===============================
 Case                                           Outcome

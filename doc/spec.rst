@@ -11,7 +11,9 @@ sends pairs of a 32-bit index and a BF16 value on a credit-based 64-bit flit
 link. Indices ascend within a round. Pairs with equal indices are added in
 FP32, the sums are rounded to BF16, and the result leaves on four credit-based
 128-bit multicast ports, two pairs to a flit. The engine sustains one merged
-pair per core cycle (1.07 G pairs/s).
+pair per core cycle (1.07 G pairs/s) inside a round, while the streams' next
+flits are in the reorder buffers and every served receiver returns each
+credit within 13 cycles of its flit (MCAST_LIMIT 8).
 
 The engine is built in ASAP7 for a core clock of 1.0667 GHz (937.5 ps). Eight
 copies sit on the die, one for each tile column, each in a strip between two
@@ -125,7 +127,7 @@ Bits       Field          Meaning
 [30:28]    reserved       0
 [27:20]    round          Round number, modulo 256
 [19:18]    reserved       0
-[17:16]    count          Number of valid pairs: 2, or 0 to 2 in the end flit
+[17:16]    count          Number of valid pairs: 2, or 0 or 1 in the end flit
 [15:0]     tag            Port's sequence tag, +1 for each flit on the port
 =========  =============  ==================================================
 
@@ -147,7 +149,10 @@ inside the lane and every output is driven by one.
 Port                 Dir    Width  Description
 ===================  =====  =====  =============================================
 core_clk             in     1      Core clock
-core_rst_n           in     1      Synchronous reset, active low
+core_rst_n           in     1      Synchronous reset, active low, registered
+                                   at the input. Held at least two cycles;
+                                   outputs are quiet from its second rising
+                                   edge.
 scan_en              in     1      Scan shift enable
 scan_in              in     4      Scan chain inputs
 scan_out             out    4      Scan chain outputs
@@ -708,9 +713,9 @@ follows the hardened partitions' trees, which the ECO keeps. OCV takes 5%
 of the part of a clock path that launch and capture do not share. Between
 registers that is the branch below the spine or a trunk. For a port path it
 is the whole path against the mean, 22.5 ps at 450 ps, 5 ps more than at
-350 ps. With this tree the sign-off meets setup at SS by 17.1 ps, and the
-routed base keeps at least 55.2 ps at the ECO's 470 ps budgets
-(section 9.2).
+350 ps. With this tree the sign-off meets setup at SS by 17.1 ps (an
+estimate, section 9.1), and the routed base keeps at least 55.2 ps at the
+ECO's 470 ps budgets (section 9.2).
 
 The stream input registers lead the mean by design, for their hold against
 inputs whose minimum delay is 0. Routed, the earliest arrives 47.4 ps ahead
@@ -732,7 +737,8 @@ input paths. The buffer is chosen on placement estimates, and once routed
 the lead is 33.9 ps at SS and 19.3 ps at FF. It adds that much to the SRAM
 read path and takes as much off the SRAM's 50 ps input hold, so a path into
 an SRAM needs 16 ps of its own at SS and 31 ps at FF, which the partitions'
-hold repair gives: both partitions meet hold at every corner.
+hold repair gives: both partitions meet hold at every corner (an estimate,
+section 9.1).
 
 In the top, the partitions' clock pins are taken off the tree first. Each
 clock gate of the top is then split by location into copies (ICGx4), so that
@@ -832,9 +838,15 @@ SRAMs*).
 
 At SS a register-to-register path has about 780 ps for logic and wire, after
 the 28 ps setup uncertainty, the register's clock-to-output and setup times
-and 5% OCV on cells and nets. The SRAM's typical-only view carries 10% OCV.
-An SRAM read takes about 220 ps from its clock pin, and its inputs need 50 ps
-of setup and hold.
+and 5% OCV on cells and nets. An SRAM read takes about 220 ps from its clock
+pin, and its inputs need 50 ps of setup and hold.
+
+The SRAM's Liberty view is typical only: it is characterized at one point
+(0.7 V, 25 C), and the same view is read at every corner. The constraints
+time it at SS and FF with 10% each way on its delays and none on its setup
+and hold. A setup or hold slack that includes the reorder-buffer SRAMs of
+the lane or the staging SRAMs of the combine, as every level's worst slack
+does, therefore rests on a typical-only model and is an estimate.
 
 9.2 Top ports
 -------------
